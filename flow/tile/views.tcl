@@ -15,10 +15,22 @@ set corner [lindex $corners 0]
 
 read_db $build_dir/final.odb
 set ::clock_tree_built 1
-read_constraints
 
-# The driving cell on clk would be counted into every arc of the view, and
-# the top drives the tile's clock pin from its own tree.
+# The view is written from the flow SDC without its set_driving_cell line:
+# a driving cell on clk is counted into every arc of the view (about 25 ps),
+# which would make hold into the tile read that much better at the top than
+# flat. The top drives the tile's pins from its own tree and stations.
+set sdc_in  [open $repo_dir/constraints/$design.sdc]
+set sdc_text [read $sdc_in]
+close $sdc_in
+set removed [regsub -all -line {^set_driving_cell .*$} $sdc_text {} view_sdc_text]
+if {$removed != 1} {
+  error "views: expected one set_driving_cell line in $design.sdc, found $removed"
+}
+set sdc_out [open $build_dir/views_$corner.sdc w]
+puts $sdc_out $view_sdc_text
+close $sdc_out
+run_strict "read_sdc" read_sdc $build_dir/views_$corner.sdc
 set_input_transition 0 [get_ports clk]
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
