@@ -151,3 +151,4 @@ tile-clean:
 -include flow/signoff.mk
 -include flow/checks.mk
 -include flow/scan.mk
+-include flow/flat.mk

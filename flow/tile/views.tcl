@@ -33,5 +33,6 @@ close $sdc_out
 run_strict "read_sdc" read_sdc $build_dir/views_$corner.sdc
 set_input_transition 0 [get_ports clk]
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# The timer sees extracted values only through a SPEF
+read_spef $build_dir/final.spef
 write_timing_model -library_name ${design}_$corner $build_dir/${design}_$corner.lib
