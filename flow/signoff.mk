@@ -18,6 +18,7 @@ TOP_SYNTH_TARGET  ?= top-synth
 
 .PHONY: signoff-lock signoff-levels check-rules ci
 .PHONY: $(addprefix signoff-quick-,$(LEVELS)) $(addprefix signoff-mutants-,$(LEVELS))
+.PHONY: $(addprefix signoff-coverage-,$(LEVELS))
 .PHONY: $(addprefix signoff-early-,$(LEVELS)) $(addprefix signoff-run-,$(LEVELS))
 .PHONY: $(addprefix check-rules-,$(LEVELS))
 
@@ -33,6 +34,11 @@ signoff-lock:
 $(addprefix signoff-quick-,$(LEVELS)): signoff-quick-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --only lock,design,bench \
 	  --out $(SIGNOFF_OUT)/$*.quick
+
+# Line and branch coverage of the bench, from RTL freeze on
+$(addprefix signoff-coverage-,$(LEVELS)): signoff-coverage-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --only coverage \
+	  --out $(SIGNOFF_OUT)/$*.coverage
 
 $(addprefix signoff-mutants-,$(LEVELS)): signoff-mutants-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --only mutants \
@@ -106,7 +112,8 @@ TOP_FINAL_TARGET ?= top-gds
 SIGNOFF_STEPS := tile-handoff signoff-run-icp_tile \
                  $(TOP_FINAL_TARGET) signoff-run-icp_top \
                  check-rules-icp_tile check-rules-icp_top \
-                 check-bus-latency check-xprop check-scan-shift
+                 check-bus-latency check-xprop check-xprop-elaborated check-scan-shift \
+                 check-flat-timing check-clocks check-slvt
 
 .PHONY: signoff
 
@@ -130,8 +137,8 @@ signoff:
 # failed step doesn't stop the ones after it, so one CI run reports every
 # failure. The last line counts the steps of all lanes.
 CI_LANES      := tile top flow
-CI_TILE_STEPS := signoff-lock signoff-quick-icp_tile signoff-mutants-icp_tile
-CI_TOP_STEPS  := signoff-quick-icp_top signoff-mutants-icp_top
+CI_TILE_STEPS := signoff-lock signoff-quick-icp_tile signoff-coverage-icp_tile signoff-mutants-icp_tile
+CI_TOP_STEPS  := signoff-quick-icp_top signoff-coverage-icp_top signoff-mutants-icp_top
 CI_FLOW_STEPS := $(TILE_PLACE_TARGET) signoff-early-icp_tile check-rules-icp_tile \
                  $(TOP_SYNTH_TARGET) signoff-early-icp_top
 CI_LOG        := $(SIGNOFF_OUT)/ci

@@ -2,7 +2,7 @@
 # top.mk : icp_top flow stages, included by the Makefile
 # ===========================================================================
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-picture top-record top-clean
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-route top-finish top-gds top-picture top-record top-clean
 
 TOP        := build/icp_top
 TOP_COMMON := $(sort $(wildcard flow/common/*.tcl)) flow/top/settings.tcl
@@ -29,6 +29,10 @@ top-synth:     $(TOP)/synth.v
 top-floorplan: $(TOP)/floorplan.odb
 top-pdn:       $(TOP)/pdn.odb
 top-place:     $(TOP)/place.odb
+top-cts:       $(TOP)/cts.odb
+top-route:     $(TOP)/route.odb
+top-finish:    $(TOP)/final.odb
+top-gds:       $(TOP)/final.gds
 
 # ---------------------------------------------------------------------------
 # Placeholder tile abstract
@@ -73,6 +77,34 @@ $(TOP)/place.hash: $(TOP_PLACE_INPUTS) FORCE
 $(TOP)/place.odb: $(TOP)/place.hash
 	$(call run_stage,$(TOP)/place.log,$(TOP_ENV) $(OPENROAD) -no_init -no_splash -exit flow/top/place.tcl)
 
+TOP_CTS_INPUTS := $(TOP)/place.odb flow/top/cts.tcl $(TOP_COMMON) $(TOP_SDC)
+
+$(TOP)/cts.hash: $(TOP_CTS_INPUTS) FORCE
+	$(call content_stamp,$(TOP_CTS_INPUTS),$(TOP_TILE_DIGEST))
+
+$(TOP)/cts.odb: $(TOP)/cts.hash
+	$(call run_stage,$(TOP)/cts.log,$(TOP_ENV) $(OPENROAD) -no_init -no_splash -exit flow/top/cts.tcl)
+
+TOP_ROUTE_INPUTS := $(TOP)/cts.odb flow/top/route.tcl $(TOP_COMMON) $(TOP_SDC)
+
+$(TOP)/route.hash: $(TOP_ROUTE_INPUTS) FORCE
+	$(call content_stamp,$(TOP_ROUTE_INPUTS),$(TOP_TILE_DIGEST))
+
+$(TOP)/route.odb: $(TOP)/route.hash
+	$(call run_stage,$(TOP)/route.log,$(TOP_ENV) $(OPENROAD) -no_init -no_splash -exit flow/top/route.tcl)
+
+TOP_FINISH_INPUTS := $(TOP)/route.odb flow/top/finish.tcl $(TOP_COMMON) $(TOP_SDC)
+
+$(TOP)/finish.hash: $(TOP_FINISH_INPUTS) FORCE
+	$(call content_stamp,$(TOP_FINISH_INPUTS),$(TOP_TILE_DIGEST))
+
+$(TOP)/final.odb: $(TOP)/finish.hash
+	$(call run_stage,$(TOP)/finish.log,$(TOP_ENV) $(OPENROAD) -no_init -no_splash -exit flow/top/finish.tcl)
+
+# The tile's layout is merged from its own GDS
+$(TOP)/final.gds: $(TOP)/final.odb flow/top/gds.py $(wildcard build/icp_tile/final.gds)
+	$(call run_stage,$(TOP)/gds.log,$(PYTHON_EXE) flow/top/gds.py $(TOP)/final.def build/icp_tile/final.gds $@)
+
 # ---------------------------------------------------------------------------
 # Records
 # ---------------------------------------------------------------------------
@@ -87,9 +119,11 @@ top-picture: $(TOP)/$(PICTURE_STAGE).odb
 	$(PYTHON_EXE) flow/top/picture.py $(TOP)/picture.txt runs/icp_top_$(PICTURE_STAGE).png
 
 # Appends the stage records of the last build to the run table
+TOP_RECORD_STAGES ?= synth floorplan pdn place cts route final
+
 top-record:
 	@commit=$$(git rev-parse --short HEAD); \
-	for stage in synth floorplan pdn place; do \
+	for stage in $(TOP_RECORD_STAGES); do \
 	  test -f $(TOP)/$$stage.record && echo "icp_top,$$(cat $(TOP)/$$stage.record),$$commit" >> runs/runs.csv; \
 	done; true
 
