@@ -101,13 +101,15 @@ def read_log(label, text):
         match = FLAT_LINE.match(line)
         if match:
             key, value = match.group(1), match.group(2) or ""
-            if key in ("unannotated_loaded", "unparsed_annotation"):
+            if key in ("unannotated_loaded", "unparsed_annotation", "unchecked"):
                 problems.append(f"{label}: {key.replace('_', ' ')} {value}")
             else:
                 figures["flat"][key] = value
             continue
         problems.append(f"{label}: unexpected line: {line}")
 
+    if figures["slack"] and "unchecked_count" not in figures["flat"]:
+        problems.append(f"{label}: no count of unclocked and unconstrained pins")
     if "end" not in figures["flat"]:
         problems.append(f"{label}: session ended early")
     parasitics = figures["flat"].get("parasitics", "")

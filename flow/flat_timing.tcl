@@ -106,9 +106,32 @@ set ::clock_tree_built 1
 read_sdc $repo_dir/constraints/icp_top.sdc
 read_sdc $repo_dir/constraints/icp_top_$mode.sdc
 
+# OpenSTA passes no rising edge through a clock gate whose test enable is
+# held at 1, so with scan_en at 1 every gated register would go untimed.
+# In shift mode scan_en is left free: scan and functional paths are then
+# all timed on the shift clock, a superset of the shift mode's own paths.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
+
 # ---------------------------------------------------------------------------
 # Slack
 # ---------------------------------------------------------------------------
+
+# Registers that no clock reaches, and endpoints under no constraint, are
+# not timed at all. In shift mode OpenSTA passes no edge through a clock
+# gate whose test enable is held at 1, which would leave every gated
+# register out of the slack below without a word.
+if {$task eq "timing"} {
+  with_output_to_variable unchecked { check_setup -verbose -no_clock -unconstrained_endpoints }
+  set count 0
+  foreach line [split $unchecked \n] {
+    if {[string trim $line] eq ""} continue
+    incr count
+    puts "flat: unchecked [string trim $line]"
+  }
+  puts "flat: unchecked_count $count"
+}
 
 # Setup at the slow corner, hold at both
 if {$task eq "timing"} {
