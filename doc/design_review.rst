@@ -289,3 +289,21 @@ Writing the reference model exposed the following gaps in the documents.
        still within the 4,000 of R5, and the workload's
        ``cycles_per_correspondence`` from 10.5 to 11.0 (function 7.10).
      - solver unit test; workload run; the top's placed timing
+   * - R25
+     - high
+     - Global routing of the placed top overflowed by about 248,000
+       gcell-track units, almost all of it horizontal in the spine, where
+       about 2,000 tracks are usable. The nets at the overflow points were
+       the spine buses, led by the 1,024 bits of the sums, which ran from
+       ``accumulate`` in the middle of the spine both east to the solver
+       and west to ``regfile``, only to serve reads of the SUM registers.
+     - ``regfile`` sends a 4-bit sum index, registered from the read
+       address in every ``clk_lite`` cycle, and ``accumulate`` returns the
+       selected 64-bit sum through a 16:1 mux of its hold registers, so 68
+       wires run west in place of 1,024. A read is taken one cycle after
+       ARVALID is seen, with the address held since, so the index is in
+       place for the whole cycle and the read latency and values are
+       unchanged. The hold registers change only at the copy, as before,
+       and no timing exception is added.
+     - registers and converge runs (every SUM word read against the
+       model); the top's global route

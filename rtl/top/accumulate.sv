@@ -26,8 +26,10 @@ module accumulate
   output logic [INDEX_BITS-1:0]   scan_tag,
   input  logic [POINT_BITS-1:0]   scan_point,
 
-  // sums of the last iteration
+  // sums of the last iteration, all to the solver, one to the registers
   output logic [15:0][63:0]       sums,
+  input  logic [3:0]              sum_index,
+  output logic [63:0]             sum_value,
   output logic [63:0]             residual
 );
 
@@ -350,6 +352,11 @@ module accumulate
       end
     end
   end
+
+  // register read port
+  // The hold registers change only at a copy and sum_index comes from a
+  // clk_lite register, so the mux needs no timing exception.
+  assign sum_value = sums[sum_index];
 
   assign residual = 64'(residual_hold_q);
 

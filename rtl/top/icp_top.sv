@@ -131,6 +131,8 @@ module icp_top
   logic [DIST_BITS-1:0]                head_distance;
   logic                                head_pop;
   logic [15:0][63:0]                   sums;
+  logic [3:0]                          sum_index;
+  logic [63:0]                         sum_value;
   logic [63:0]                         residual;
 
   // Bits 63:48 of a beat and scan_in[19:16] are not read. The top's own
@@ -202,7 +204,8 @@ module icp_top
     .pose              (pose),
     .pose_write        (pose_write),
     .pose_data         (pose_data),
-    .sums              (sums),
+    .sum_index         (sum_index),
+    .sum_value         (sum_value),
     .residual          (residual)
   );
 
@@ -492,6 +495,8 @@ module icp_top
     .scan_tag        (accumulate_tag),
     .scan_point      (accumulate_point),
     .sums            (sums),
+    .sum_index       (sum_index),
+    .sum_value       (sum_value),
     .residual        (residual)
   );
 

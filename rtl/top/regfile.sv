@@ -54,7 +54,8 @@ module regfile
   input  logic [11:0][31:0]     pose,
   output logic [11:0]           pose_write,
   output logic [31:0]           pose_data,
-  input  logic [15:0][63:0]     sums,
+  output logic [3:0]            sum_index,
+  input  logic [63:0]           sum_value,
   input  logic [63:0]           residual
 );
 
@@ -120,6 +121,7 @@ module regfile
   logic [11:0]           pose_write_q;
   logic [31:0]           pose_data_q;
 
+  logic [3:0]            sum_index_q;
   logic [31:0]           read_value;
   logic                  read_known;
 
@@ -280,6 +282,17 @@ module regfile
 
   assign irq = irq_q;
 
+  // sum select
+  // The select is taken from araddr in every cycle, because a read is
+  // accepted one cycle after ARVALID is seen and AXI holds the address
+  // until then, so the sum from accumulate has settled at the edge that
+  // takes the read.
+  always_ff @(posedge clk_lite) begin
+    sum_index_q <= araddr[6:3];
+  end
+
+  assign sum_index = sum_index_q;
+
   // read mux, an AND-OR over decoded words
   function automatic logic [31:0] pick(input logic hit, input logic [31:0] value);
     return value & {32{hit}};
@@ -302,11 +315,9 @@ module regfile
     for (int w = 0; w < 12; w++) begin
       read_value = read_value | pick(read_word == A_POSE + 7'(w), pose[w]);
     end
-    for (int k = 0; k < 16; k++) begin
-      read_value = read_value
-                 | pick(read_word == A_SUM + 7'(2 * k), sums[k][31:0])
-                 | pick(read_word == A_SUM + 7'(2 * k + 1), sums[k][63:32]);
-    end
+    read_value = read_value
+               | pick((read_word & 7'h60) == A_SUM && !read_word[0], sum_value[31:0])
+               | pick((read_word & 7'h60) == A_SUM && read_word[0], sum_value[63:32]);
   end
 
   always_comb begin
