@@ -125,9 +125,13 @@ $(TILE)/final.gds: $(TILE)/final.odb flow/tile/gds.py
 $(TILE)/icp_tile_%.lib: $(TILE)/final.odb flow/tile/views.tcl $(TILE_SDC)
 	$(call run_stage,$(TILE)/views_$*.log,$(TILE_ENV) CORNERS=$* $(OPENROAD) -no_init -no_splash -exit flow/tile/views.tcl)
 
-# Picture of the placed tile for the run records
-tile-picture: $(TILE)/place.odb
-	$(TILE_ENV) PICTURE=runs/icp_tile_place.png xvfb-run -a -s "-screen 0 1920x1080x24" \
+# Picture of the placed tile for the run records: TILE_PICTURE_STAGE=final
+# draws the routed tile
+TILE_PICTURE_STAGE ?= place
+
+tile-picture: $(TILE)/$(TILE_PICTURE_STAGE).odb
+	$(TILE_ENV) PICTURE_STAGE=$(TILE_PICTURE_STAGE) PICTURE=runs/icp_tile_$(TILE_PICTURE_STAGE).png \
+	  xvfb-run -a -s "-screen 0 1920x1080x24" \
 	  $(OPENROAD) -gui -no_splash -exit flow/tile/picture.tcl > $(TILE)/picture.log 2>&1
 
 # Appends the stage records of the last build to the run table:

@@ -226,6 +226,37 @@ east stations. No span between tiles is left as an empty channel wider
 than 12 um. The west-edge pins stand on M6, because the RAM columns behind
 them block M1 to M4.
 
+5.4 Outline at RTL freeze
+-------------------------
+
+The RTL is frozen at commit 62bf309, the last change to rtl/ (the
+register file reads one sum at a time, design review R25). The tile's RTL
+last changed at commit 301b3b8, and the placed tile reaches 52.4%
+utilization on that netlist, 4,058 um2 of cells and taps over 7,742 um2
+of rows, so the tile outline below is the one that gives 52%. The die
+follows from the tile, the 11.7 um channel between the pairs and the
+62.2 um west strip. Later RTL changes need a reason from a report, a
+review or a failing test.
+
+.. table:: Outline at RTL freeze
+
+   =======================  ==================================================
+   Item                     Frozen
+   =======================  ==================================================
+   Tile                     168.048 x 84.240 um (14,156 um2)
+   Die                      412.128 x 216.000 um (89,020 um2, 1.91:1)
+   Notch                    x 329.724 to 412.128, y 86.4 to 129.6
+   Spine                    y 86.4 to 129.6
+   u_tile_nw                R0 at (62.208, 129.6)
+   u_tile_sw                MX at (62.208, 2.16)
+   u_tile_ne                R0 at (241.920, 129.6)
+   u_tile_se                MX at (241.920, 2.16)
+   =======================  ==================================================
+
+The aspect ratio is 1.91:1 against the planned 2.2:1, because the
+three-walker tile came out taller than the first cut. A tile of about
+190 x 75 um at the same area would give 2.2:1.
+
 6 Power
 =======
 

@@ -27,3 +27,6 @@ icp_tile,place,3.0,0.0,-4.8,0,,4058.2,e05a6b9
 icp_tile,cts,13.7,0.0,8.1,,,4246.2,e05a6b9
 icp_tile,route,16.3,0.0,10.1,,0,4252.5,e05a6b9
 icp_tile,final,20.0,0.0,7.5,,0,4252.5,e05a6b9
+icp_top,place,-29.8,-29.8,8.8,,,8600.8,dfa4c47
+icp_top,cts,7.9,0.0,-1.9,,,9476.7,dfa4c47
+icp_top,global_route,,,,247908,,9476.7,dfa4c47

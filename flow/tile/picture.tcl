@@ -5,10 +5,13 @@
 # Run under a display: xvfb-run openroad -gui -no_splash -exit picture.tcl
 
 set build_dir [file normalize $::env(BUILD_DIR)]
-read_db $build_dir/place.odb
+set stage place
+if {[info exists ::env(PICTURE_STAGE)]} { set stage $::env(PICTURE_STAGE) }
+read_db $build_dir/$stage.odb
 
 # Cells, banks and pins; the power grid and routing tracks hide the cells
-gui::set_display_controls "Layers/*" visible false
+# Placed: M5 straps only. Routed: every routing layer
+gui::set_display_controls "Layers/*" visible [expr {$stage ne "place"}]
 gui::set_display_controls "Layers/M5" visible true
 gui::set_display_controls "Tracks/*" visible false
 gui::set_display_controls "Nets/Power" visible false

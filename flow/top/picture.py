@@ -2,6 +2,7 @@
 # picture.py : render the icp_top floorplan picture with KLayout
 # ===========================================================================
 
+import re
 import sys
 
 import klayout.db as db
@@ -9,6 +10,7 @@ import klayout.lay as lay
 
 # kind: colour, dither pattern, frame only; the first listed is drawn on top
 STYLE = {
+    "overflow": (0xff0000, 0, False),
     "pin":      (0xffd000, 0, False),
     "notch":    (0xd03030, 2, False),
     "tile":     (0x3c6e3c, 0, False),
@@ -22,7 +24,22 @@ UNIT_COLOURS = [0xff8040, 0xe040e0, 0x40e0e0, 0xe0e040, 0xff6080, 0x80ff80,
                 0xb0ff40, 0xff40a0, 0x40a0a0, 0xa06040]
 
 
-def main(boxes_path, image_path):
+def overflow_boxes(report_path):
+    """Global routing overflow spots of a congestion report, as boxes"""
+    boxes = []
+    overflow = None
+    with open(report_path) as report:
+        for line in report:
+            match = re.search(r"overflow:(\d+)", line)
+            if match:
+                overflow = int(match.group(1))
+            match = re.search(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", line)
+            if match and overflow:
+                boxes.append(tuple(float(value) for value in match.groups()))
+    return boxes
+
+
+def main(boxes_path, image_path, congestion_path=None):
     layout = db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("icp_top")
@@ -42,6 +59,12 @@ def main(boxes_path, image_path):
             else:
                 top.shapes(layer).insert(db.DBox(*(float(value) for value in fields)))
 
+    if congestion_path:
+        numbers["overflow"] = len(numbers) + 1
+        layer = layout.layer(numbers["overflow"], 0)
+        for box in overflow_boxes(congestion_path):
+            top.shapes(layer).insert(db.DBox(*box))
+
     view = lay.LayoutView()
     view.set_config("background-color", "#000000")
     view.set_config("grid-visible", "false")
@@ -50,7 +73,7 @@ def main(boxes_path, image_path):
     index = view.show_layout(layout, False)
 
     units = sorted(kind for kind in numbers if kind.startswith("cell:"))
-    for kind in list(STYLE)[:2] + units + list(STYLE)[2:]:
+    for kind in list(STYLE)[:3] + units + list(STYLE)[3:]:
         if kind not in numbers:
             continue
         if kind in STYLE:
@@ -71,4 +94,4 @@ def main(boxes_path, image_path):
 
 
 if __name__ == "__main__":
-    main(sys.argv[1], sys.argv[2])
+    main(*sys.argv[1:4])

@@ -40,6 +40,9 @@ foreach inst [$block getInsts] {
   } elseif {[$inst isPlaced] && ![$master isEndCap] && [$master getType] ne "CORE_WELLTAP"} {
     set unit [lindex [split [$inst getName] /] 0]
     if {$unit eq [$inst getName]} { set unit top }
+
+    # Clock tree cells carry their net's name, which holds a slash
+    if {[string match {clkbuf_*} $unit]} { set unit top }
     put_box $boxes "cell:$unit" $box
     if {[dict exists $centres $unit]} {
       lassign [dict get $centres $unit] x y count

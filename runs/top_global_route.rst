@@ -1,0 +1,56 @@
+.. ===========================================================================
+.. top_global_route.rst : first global routing of the top
+.. ===========================================================================
+
+================================
+icp_top: first global routing
+================================
+
+1 Runs
+======
+
+``make top-route`` ran global routing on the clock tree database of
+commit dfa4c47 with a quarter of the tracks of M2 to M7 held back. It
+restarted its overflow iterations three times in 40 minutes without
+converging and was stopped. A second run on a copy of the same database
+held back 10% of M6 and M7, allowed congestion and stopped after two
+overflow iterations (7 minutes), to read where the overflow lies.
+
+2 Findings
+==========
+
+The overflow is horizontal and large on every signal layer::
+
+   Layer    Resource   Demand   Usage   Max H / Max V / Total Overflow
+   M2         616206   250537  40.66%     30 /  2 / 14576
+   M3         553535   291734  52.70%      3 / 17 / 41650
+   M4         602655   288192  47.82%     27 /  2 / 26771
+   M5         403734   196597  48.69%      3 / 12 / 26365
+   M6        1091538   297363  27.24%     87 /  2 / 107997
+   M7        1973347   264170  13.39%      3 / 14 / 30549
+   Total     5241015  1588593  30.31%    153 / 49 / 247908
+
+The overflow spots (runs/icp_top_cts_congestion.png, in red) line both
+edges of the spine between x 125 and 250 um, beside the result merge and
+the accumulator, and the nets named there are the wide spine buses:
+``sums`` (16 sums of 64 bits), ``pose`` and ``new_pose`` (384 bits each)
+and the merged results. The 1,024-bit ``sums`` bus ran from the
+accumulator both west to the register file and east to the solver,
+although the register file reads one 32-bit word of it at a time. Over
+the tiles only M6 runs horizontally, and the via stacks from the tiles'
+M5 straps to the M8 mesh leave it about a third of its tracks.
+
+3 Fix
+=====
+
+The register file now reads one sum at a time through a 4-bit index and
+a 64-bit return path (commit 62bf309, design review R25), so 68 wires run
+west in place of 1,024. The bench passes 15 of 15 and coverage stands at
+99.6% of lines and 98.8% of branches on that commit. The top's flow was
+started again from synthesis on it; the effect on the overflow is
+recorded when global routing has run.
+
+Not done: detailed routing, fill, GDS and the top's whole sign-off run,
+which wait for global routing without overflow. The other wide buses
+(``sums`` to the solver, ``pose`` and ``new_pose``) are still at full
+width, and the spine's height is the floorplan's first cut.
