@@ -78,6 +78,12 @@ rest.
    Utilization                  53.8%           53.5%
    ===========================  ==============  ===============
 
+On the RTL of commit 62bf309 (the register file reads one sum at a
+time), placement and the same tree script gave +11.6 ps setup and
+-26.7 ps hold, with means of 494.1 ps (clk registers), 483.5 ps
+(clk_lite registers) and 507.6 ps (tile registers), and 53.6%
+utilization. Hold is repaired again at global routing.
+
 The hold buffers rose with the tile views timed on the tile's SPEF, whose
 hold constraints at the tile pins are larger, and with the scan RAMs'
 50 ps hold at every corner (``u_scan_store/g_ram[1]`` was the worst
