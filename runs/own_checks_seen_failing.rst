@@ -69,10 +69,25 @@ logic cell renamed to its SLVT twin failed::
 
 The unchanged tile netlist has 0.7% SLVT and the placed top 1.1%.
 
-4 Not checked
+4 Untimed registers in shift mode
+==================================
+
+Flat timing now counts unclocked registers and unconstrained endpoints
+(``check_setup -no_clock -unconstrained_endpoints``) and fails on any. On
+the development inputs, with ``scan_en`` held at 1 by the shift mode's
+case analysis, it failed in both shift sessions::
+
+   problem: shift_slow: unchecked Warning: There are 21017 unconstrained endpoints.
+   problem: shift_slow: unchecked scan_out[0]
+
+OpenSTA passes no edge through a clock gate whose test enable is held at
+1, so every gated register went untimed. Flat timing now leaves
+``scan_en`` free in shift mode, which times scan and functional paths on
+the shift clock. The same inputs then gave no unchecked pin in any
+session, and the functional sessions had none before.
+
+5 Not checked
 =============
 
-No run has yet passed, because the routed top is missing. Whether the
-clock gates pass the shift clock in sta with ``scan_en`` held at 1 was not
-checked. A failure to parse a report line and a session time-out were not
-provoked.
+No run has yet passed, because the routed top is missing. A failure to
+parse a report line and a session time-out were not provoked.
