@@ -31,3 +31,4 @@ icp_top,place,-29.8,-29.8,8.8,,,8600.8,dfa4c47
 icp_top,cts,7.9,0.0,-1.9,,,9476.7,dfa4c47
 icp_top,global_route,,,,247908,,9476.7,dfa4c47
 icp_top,cts,11.6,0.0,-26.7,,,9494.4,62bf309
+icp_top,global_route,,,,136650,,9494.4,62bf309

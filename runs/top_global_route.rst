@@ -46,11 +46,37 @@ M5 straps to the M8 mesh leave it about a third of its tracks.
 The register file now reads one sum at a time through a 4-bit index and
 a 64-bit return path (commit 62bf309, design review R25), so 68 wires run
 west in place of 1,024. The bench passes 15 of 15 and coverage stands at
-99.6% of lines and 98.8% of branches on that commit. The top's flow was
-started again from synthesis on it; the effect on the overflow is
-recorded when global routing has run.
+99.6% of lines and 98.8% of branches on that commit. The top was
+placed and its trees built again on that RTL, and the same two-iteration
+global route halved the overflow::
+
+   Layer    Resource   Demand   Usage   Max H / Max V / Total Overflow
+   M2         615415   244431  39.72%     14 /  3 / 6396
+   M3         553535   264174  47.72%      3 / 12 / 21002
+   M4         602655   276016  45.80%     26 /  2 / 8712
+   M5         403734   181869  45.05%      3 / 11 / 16184
+   M6        1091538   251960  23.08%     77 /  2 / 61838
+   M7        1973347   224326  11.37%      2 / 16 / 22518
+   Total     5240224  1442776  27.53%    125 / 46 / 136650
+
+.. table:: Global routing overflow, two overflow iterations
+
+   =========================  ============  =============
+   Figure                     sums 1,024    sums port 68
+   =========================  ============  =============
+   Total overflow             247,908       136,650
+   Worst horizontal gcell     153           125
+   Wire length                1,115,839 um  1,033,349 um
+   =========================  ============  =============
+
+What is left lies at x 100 to 175 um, in the spine and on M6 over the
+west tiles, and the nets most often named there are ``new_pose`` and
+``pose`` (384 bits each, between the solver at the east end and the
+transform and register file at the west end), then the merged and tile
+results (runs/icp_top_cts_congestion.png, from the second run). The next
+fix is to pass the pose between the solver and the transform one word a
+cycle, as the sums now pass to the register file, and to give the result
+merge room beside the west tiles' pins.
 
 Not done: detailed routing, fill, GDS and the top's whole sign-off run,
-which wait for global routing without overflow. The other wide buses
-(``sums`` to the solver, ``pose`` and ``new_pose``) are still at full
-width, and the spine's height is the floorplan's first cut.
+which wait for global routing without overflow.

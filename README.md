@@ -23,11 +23,13 @@ built by make (runs/icp_tile_final.png). The top has its clock trees
 (runs/top_clock_tree.rst), but its first global routing overflowed along
 the spine and was stopped (runs/top_global_route.rst). The register
 file's 1,024-bit sums bus has since been narrowed to one sum at a time
-(commit 62bf309), and the top was placed and its trees built again on
-that RTL. The top has no detailed routing, GDS or whole sign-off run
+(commit 62bf309), and on that RTL the top was placed and its trees built
+again; global routing still overflows (136,650 against 247,908), now led
+by the 384-bit pose buses between the solver and the transform. The top has no detailed routing, GDS or whole sign-off run
 yet, and flat timing of both levels has not run, since it needs the
 top's extracted parasitics. Open items, with figures, are listed in
-`signoff/pending`.
+`signoff/pending`. `make ci` passed all twelve steps from a fresh clone
+at commit a28ea69.
 
 Figures below name their runs. Power, IR drop and the SRAM timing rest on
 the abstract SRAM models and the estimated SRAM power, so they are
