@@ -90,3 +90,7 @@ hold constraints at the tile pins are larger, and with the scan RAMs'
 endpoint at -100 ps before repair, its clock taken from a leaf buffer
 61 um away). Not checked here: routed and extracted timing, and the
 clock slew and skew that sign-off's ``clocks`` check reads.
+
+On that database ``make check-scan-shift`` passed (20 chains, 21,505
+flops, every chain of both levels flushed) and ``make check-rules`` passed
+all 11 rules of the top and 10 of the tile.
