@@ -2,7 +2,7 @@
 # top.mk : icp_top flow stages, included by the Makefile
 # ===========================================================================
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-route top-finish top-gds top-picture top-record top-clean
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-finish top-gds top-picture top-record top-clean
 
 TOP        := build/icp_top
 TOP_COMMON := $(sort $(wildcard flow/common/*.tcl)) flow/top/settings.tcl
@@ -30,6 +30,7 @@ top-floorplan: $(TOP)/floorplan.odb
 top-pdn:       $(TOP)/pdn.odb
 top-place:     $(TOP)/place.odb
 top-cts:       $(TOP)/cts.odb
+top-grt:       $(TOP)/grt.odb
 top-route:     $(TOP)/route.odb
 top-finish:    $(TOP)/final.odb
 top-gds:       $(TOP)/final.gds
@@ -85,7 +86,15 @@ $(TOP)/cts.hash: $(TOP_CTS_INPUTS) FORCE
 $(TOP)/cts.odb: $(TOP)/cts.hash
 	$(call run_stage,$(TOP)/cts.log,$(TOP_ENV) $(OPENROAD) -no_init -no_splash -exit flow/top/cts.tcl)
 
-TOP_ROUTE_INPUTS := $(TOP)/cts.odb flow/top/route.tcl $(TOP_COMMON) $(TOP_SDC)
+TOP_GRT_INPUTS := $(TOP)/cts.odb flow/top/grt.tcl $(TOP_COMMON) $(TOP_SDC)
+
+$(TOP)/grt.hash: $(TOP_GRT_INPUTS) FORCE
+	$(call content_stamp,$(TOP_GRT_INPUTS),$(TOP_TILE_DIGEST))
+
+$(TOP)/grt.odb: $(TOP)/grt.hash
+	$(call run_stage,$(TOP)/grt.log,$(TOP_ENV) $(OPENROAD) -no_init -no_splash -exit flow/top/grt.tcl)
+
+TOP_ROUTE_INPUTS := $(TOP)/grt.odb flow/top/route.tcl $(TOP_COMMON) $(TOP_SDC)
 
 $(TOP)/route.hash: $(TOP_ROUTE_INPUTS) FORCE
 	$(call content_stamp,$(TOP_ROUTE_INPUTS),$(TOP_TILE_DIGEST))
@@ -119,7 +128,7 @@ top-picture: $(TOP)/$(PICTURE_STAGE).odb
 	$(PYTHON_EXE) flow/top/picture.py $(TOP)/picture.txt runs/icp_top_$(PICTURE_STAGE).png
 
 # Appends the stage records of the last build to the run table
-TOP_RECORD_STAGES ?= synth floorplan pdn place cts route final
+TOP_RECORD_STAGES ?= synth floorplan pdn place cts grt route final
 
 top-record:
 	@commit=$$(git rev-parse --short HEAD); \
