@@ -307,3 +307,23 @@ Writing the reference model exposed the following gaps in the documents.
        and no timing exception is added.
      - registers and converge runs (every SUM word read against the
        model); the top's global route
+   * - R26
+     - high
+     - With the sums port in place, global routing still overflowed by
+       about 137,000 units. At the cut x = 150 um 2,252 nets cross the
+       spine, and 768 of them are the pose (384 bits from the POSE
+       registers in ``pose_transform`` at the west end to the solver's
+       operand mux) and the new pose (384 bits back), although the solver
+       reads one word at a time and returns the pose once an iteration.
+     - The solver keeps a copy of the pose, written by the same host
+       strobes and data as the POSE registers, and returns the new pose
+       one word a cycle from a registered 37-bit port, raising ``done``
+       with the last word (function 7.9). About 81 wires cross in place
+       of 768. The solve grows by 12 cycles to 3,450; no timing exception
+       is added. The register file, the control and the transform move
+       to the west strip between the RAM columns, out of the spine at the
+       west tiles' pins (plan 5.3).
+     - solver unit test (pose loaded by host writes, the copy read back,
+       the twelve words in order with done on the last, a reset during
+       the return); every run's SOLVE_CYCLES and pose against the model;
+       the top's global route

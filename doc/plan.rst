@@ -218,11 +218,14 @@ the spine and the pin order along it is kept.
 5.3 Spine
 ---------
 
-The spine is filled from west to east along the data flow: ``stream_in``,
-``regfile``, ``pose_transform`` and ``query_issue`` at the west end, the
-west stations beside the west tiles' pins, and ``result_merge``,
-``accumulate`` and ``solver`` between the pairs and in the neck beside the
-east stations. No span between tiles is left as an empty channel wider
+The spine is filled from west to east along the data flow:
+``query_issue`` at the west end, the west stations beside the west tiles'
+pins, and ``result_merge``, ``accumulate`` and ``solver`` between the pairs
+and in the neck beside the east stations. ``stream_in``, the scan store's
+logic, ``regfile``, ``icp_control`` and ``pose_transform`` sit in the west
+strip between the RAM columns, beside the RAM pins and the west-edge ports;
+in the spine the last three crowded the west tiles' pins, where the top's
+global routing overflowed (design review R26). No span between tiles is left as an empty channel wider
 than 12 um. The west-edge pins stand on M6, because the RAM columns behind
 them block M1 to M4.
 
@@ -236,7 +239,9 @@ utilization on that netlist, 4,058 um2 of cells and taps over 7,742 um2
 of rows, so the tile outline below is the one that gives 52%. The die
 follows from the tile, the 11.7 um channel between the pairs and the
 62.2 um west strip. Later RTL changes need a reason from a report, a
-review or a failing test.
+review or a failing test. One such change followed: the solver returns the
+pose one word a cycle and keeps its own copy of it (design review R26,
+from the top's global routing report); the outline is unchanged.
 
 .. table:: Outline at RTL freeze
 

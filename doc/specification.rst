@@ -420,8 +420,13 @@ where n' is bits 17:0 of SUM_N and the numerator is a 64-bit sum. t' is
 (SQ - R' SP) / n in Q16.16, truncated toward zero and saturated by the
 divider. It equals dR t + dt with dt = (SQ - dR sum p') / n, because the
 mapped centroid is R SP / n + t. R' and t' are saturated to 32 bits as
-they are formed. They are held on ``new_pose`` from ``done`` until the next
-``start``.
+they are formed. After the end word the solver returns the new pose to the
+POSE registers in ``pose_transform`` one 32-bit word a cycle, word 0 first,
+and raises ``done`` with word 11, so the POSE registers hold the whole new
+pose at the edge where ``icp_control`` sees ``done``. The solver reads the
+pose as operands from a copy of its own, which takes the same host writes
+and the same returned words at the same edges and has the same reset
+values.
 
 7.10 Schedule
 -------------
@@ -481,13 +486,14 @@ the next rotation starts as soon as the entries it reads are written.
    t'                                            3 x 42          130
    end                                           1               1
    pose copy of a degenerate solve, end          12 x 1          17
+   pose return to the transform                  12 x 1          12
    ============================================  ==============  ======
 
-A full solve takes 3,438 cycles from the cycle in which ``start`` is high to
+A full solve takes 3,450 cycles from the cycle in which ``start`` is high to
 the cycle in which ``done`` is high. A solve skipped for n < 3 runs the
-start cycle, the guard and the pose copy, 20 cycles. One skipped for its
-eigenvalue gap runs every block up to the gap test and then the pose copy,
-3,268 cycles. Blocks that end with results still in the pipeline include
+start cycle, the guard, the pose copy and the pose return, 32 cycles. One
+skipped for its eigenvalue gap runs every block up to the gap test, the
+pose copy and the pose return, 3,280 cycles. Blocks that end with results still in the pipeline include
 the wait for them.
 
 7.11 Accuracy

@@ -985,10 +985,15 @@ def program():
     return _PROGRAM
 
 
+# cycles from the end word to done: the new pose returns to the transform
+# one 32-bit word a cycle
+POSE_RETURN_CYCLES = 12
+
+
 def solve(sums, pose, eigen_gap, sweeps=None, trace=None):
     """New pose, degenerate flag and start-to-done cycle count."""
     machine = Machine(program() if sweeps is None else Program(sweeps), sums, pose, eigen_gap)
-    cycles = machine.run()
+    cycles = machine.run() + POSE_RETURN_CYCLES
     if trace is not None:
         trace.update(machine=machine)
     return [machine.rf[index] for index in range(12)], bool(machine.degenerate), cycles

@@ -147,15 +147,18 @@ foreach name $rams index [lsearch -all $rams *] {
 # fill the spine evenly and no span of it is left empty. The west fence
 # covers the west tiles' pins and the east fence the neck beside the notch.
 set spine_fences {
-  west   {u_regfile u_control u_pose_transform u_query_issue u_bcast_west u_result_nw u_result_sw}
+  west   {u_query_issue u_bcast_west u_result_nw u_result_sw}
   middle {u_result_merge u_accumulate}
   east   {u_solver u_bcast_east u_result_ne u_result_se}
 }
 
 # The stream input, the scan store's own logic and the top's own cells
 # (reset synchronizers and ties) sit between the RAM columns, beside the
-# RAM pins and the ports.
-set strip_units {u_stream_in u_scan_store icp_top}
+# RAM pins and the ports. The register file, the control and the transform
+# sit there too: the transform reads the scan store, the register file
+# serves the west-edge ports, and in the spine they crowded the west tiles'
+# pins, where global routing overflowed.
+set strip_units {u_stream_in u_scan_store icp_top u_regfile u_control u_pose_transform}
 
 # Cells of a unit instance, or with icp_top, the cells of no unit
 proc unit_cells {unit} {

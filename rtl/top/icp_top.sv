@@ -101,7 +101,9 @@ module icp_top
 
   // transform
   logic [11:0][31:0]                   pose;
-  logic [11:0][31:0]                   new_pose;
+  logic                                pose_word_valid;
+  logic [3:0]                          pose_word_index;
+  logic [31:0]                         pose_word_data;
   logic                                point_valid;
   logic [POINT_BITS-1:0]               point;
   logic [INDEX_BITS-1:0]               point_tag;
@@ -293,8 +295,9 @@ module icp_top
     .scan_en            (scan_en),
     .host_write         (pose_write),
     .host_data          (pose_data),
-    .pose_update        (solver_done),
-    .new_pose           (new_pose),
+    .pose_word_valid    (pose_word_valid),
+    .pose_word_index    (pose_word_index),
+    .pose_word_data     (pose_word_data),
     .pose               (pose),
     .point_valid        (point_valid),
     .point              (point),
@@ -501,16 +504,19 @@ module icp_top
   );
 
   solver u_solver (
-    .clk        (clk),
-    .reset      (reset),
-    .scan_en    (scan_en),
-    .start      (solver_start),
-    .sums       (sums),
-    .pose       (pose),
-    .eigen_gap  (eigen_gap),
-    .done       (solver_done),
-    .degenerate (solver_degenerate),
-    .new_pose   (new_pose)
+    .clk             (clk),
+    .reset           (reset),
+    .scan_en         (scan_en),
+    .start           (solver_start),
+    .sums            (sums),
+    .host_write      (pose_write),
+    .host_data       (pose_data),
+    .eigen_gap       (eigen_gap),
+    .done            (solver_done),
+    .degenerate      (solver_degenerate),
+    .pose_word_valid (pose_word_valid),
+    .pose_word_index (pose_word_index),
+    .pose_word_data  (pose_word_data)
   );
 
 endmodule

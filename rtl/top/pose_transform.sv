@@ -12,8 +12,9 @@ module pose_transform
   // pose registers
   input  logic [11:0]            host_write,
   input  logic [31:0]            host_data,
-  input  logic                   pose_update,
-  input  logic [11:0][31:0]      new_pose,
+  input  logic                   pose_word_valid,
+  input  logic [3:0]             pose_word_index,
+  input  logic [31:0]            pose_word_data,
   output logic [11:0][31:0]      pose,
 
   // points in, one every six cycles
@@ -92,11 +93,17 @@ module pose_transform
   logic                          valid_q;
   logic [INDEX_BITS-1:0]         tag_q;
 
-  // pose registers, one gated group per word
+  // pose registers, one gated group per word. The solver returns the new
+  // pose one word a cycle; host writes and solver words never meet, since
+  // the pose is frozen during a registration.
   for (genvar w = 0; w < 12; w++) begin : g_pose
+    logic solver_write;
+
+    assign solver_write = pose_word_valid && pose_word_index == 4'(w);
+
     clock_gate u_gate (
       .clk       (clk),
-      .enable    (host_write[w] | pose_update),
+      .enable    (host_write[w] | solver_write),
       .force_on  (reset),
       .scan_en   (scan_en),
       .gated_clk (pose_clock[w])
@@ -107,8 +114,8 @@ module pose_transform
     always_ff @(posedge pose_clock[w]) begin
       if (reset) begin
         word_q <= (w == 0 || w == 4 || w == 8) ? ONE : 32'h0;
-      end else if (pose_update) begin
-        word_q <= new_pose[w];
+      end else if (solver_write) begin
+        word_q <= pose_word_data;
       end else begin
         word_q <= host_data;
       end

@@ -8,11 +8,14 @@ module solver (
   input  logic              scan_en,
   input  logic              start,
   input  logic [15:0][63:0] sums,
-  input  logic [11:0][31:0] pose,
+  input  logic [11:0]       host_write,
+  input  logic [31:0]       host_data,
   input  logic [31:0]       eigen_gap,
   output logic              done,
   output logic              degenerate,
-  output logic [11:0][31:0] new_pose
+  output logic              pose_word_valid,
+  output logic [3:0]        pose_word_index,
+  output logic [31:0]       pose_word_data
 );
 
   import solver_pkg::*;
@@ -21,18 +24,21 @@ module solver (
   localparam logic [31:0] C1P5 = 32'h6000_0000;
   localparam logic [31:0] C0P5 = 32'h2000_0000;
 
+  logic [11:0][31:0] pose;
+
   // -------------------------------------------------------------------------
   // clock gate
   // -------------------------------------------------------------------------
 
   logic gated_clk;
   logic busy;
+  logic sending;
 
-  // done is held for one cycle after busy falls, so the gate stays open to
-  // clear it
+  // done is held for one cycle after sending falls, so the gate stays open
+  // to clear it and the last pose word
   clock_gate u_clock_gate (
     .clk       (clk),
-    .enable    (start | busy | done),
+    .enable    (start | busy | sending | done),
     .force_on  (reset),
     .scan_en   (scan_en),
     .gated_clk (gated_clk)
@@ -50,6 +56,7 @@ module solver (
   logic       issue;
   logic [7:0] next_pc;
   logic [4:0] next_iteration;
+  logic [3:0] send_index;
 
   solver_program u_program (
     .address (pc),
@@ -77,6 +84,8 @@ module solver (
   always_ff @(posedge gated_clk) begin
     if (reset) begin
       busy       <= 1'b0;
+      sending    <= 1'b0;
+      send_index <= '0;
       done       <= 1'b0;
       pc         <= '0;
       wait_count <= '0;
@@ -84,13 +93,27 @@ module solver (
       pair       <= '0;
     end else if (start) begin
       busy       <= 1'b1;
+      sending    <= 1'b0;
+      send_index <= '0;
       done       <= 1'b0;
       pc         <= '0;
       wait_count <= '0;
       iteration  <= '0;
       pair       <= '0;
     end else begin
-      done <= issue && (word.kind == KIND_END);
+      // After the end word, the twelve pose words leave one a cycle, and
+      // done rises with the last, so the transform holds the whole new pose
+      // at the edge where the control sees done.
+      done <= sending && send_index == 4'd11;
+      if (issue && word.kind == KIND_END) begin
+        sending    <= 1'b1;
+        send_index <= '0;
+      end else if (sending) begin
+        send_index <= send_index + 4'd1;
+        if (send_index == 4'd11) begin
+          sending <= 1'b0;
+        end
+      end
       if (busy && !issue) begin
         wait_count <= wait_count - 6'd1;
       end
@@ -803,8 +826,59 @@ module solver (
   // result
   // -------------------------------------------------------------------------
 
-  for (genvar k = 0; k < 12; k++) begin : g_pose
-    assign new_pose[k] = register_file[k];
+  // The new pose leaves one word a cycle from a registered port, so that
+  // 37 wires, not 384, run to the transform at the other end of the spine.
+  logic        pose_valid_q;
+  logic [3:0]  pose_index_q;
+  logic [31:0] pose_data_q;
+
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      pose_valid_q <= 1'b0;
+      pose_index_q <= '0;
+      pose_data_q  <= '0;
+    end else begin
+      pose_valid_q <= sending;
+      pose_index_q <= send_index;
+      pose_data_q  <= register_file[send_index];
+    end
+  end
+
+  assign pose_word_valid = pose_valid_q;
+  assign pose_word_index = pose_index_q;
+  assign pose_word_data  = pose_data_q;
+
+  // -------------------------------------------------------------------------
+  // pose copy
+  // -------------------------------------------------------------------------
+
+  // A copy of the transform's pose registers, which the microprogram reads
+  // as operands. It takes the same host writes and the same returned words
+  // at the same edges, with the same reset values, so the two copies are
+  // equal at every edge.
+  for (genvar w = 0; w < 12; w++) begin : g_pose
+    logic solver_write;
+    logic pose_clock;
+
+    assign solver_write = pose_valid_q && pose_index_q == 4'(w);
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (host_write[w] | solver_write),
+      .force_on  (reset),
+      .scan_en   (scan_en),
+      .gated_clk (pose_clock)
+    );
+
+    always_ff @(posedge pose_clock) begin
+      if (reset) begin
+        pose[w] <= (w == 0 || w == 4 || w == 8) ? ONE : 32'h0;
+      end else if (solver_write) begin
+        pose[w] <= pose_data_q;
+      end else begin
+        pose[w] <= host_data;
+      end
+    end
   end
 
 endmodule
