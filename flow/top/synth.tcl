@@ -108,6 +108,10 @@ close $constraints
 
 # ABC maps for 850 ps, leaving a quarter of the period for wires across
 # the spine and the scan mux ahead of every flop
+# The solver maps for 700 ps first: at 850 ps its accumulator's high-half
+# add came out as a chain of 38 cells, 1,035 ps at the slow corner after
+# placement, 49 ps short of the clock
+abc -D 700 -constr $build_dir/abc.constr {*}$liberty_args {*}$dont_use solver*
 abc -D 850 -constr $build_dir/abc.constr {*}$liberty_args {*}$dont_use
 setundef -zero
 splitnets
