@@ -88,11 +88,14 @@ $(TOP)/cts.odb: $(TOP)/cts.hash
 
 TOP_GRT_INPUTS := $(TOP)/cts.odb flow/top/grt.tcl $(TOP_COMMON) $(TOP_SDC)
 
+# Overflow let through to detailed routing; 0 unless a known dirty run
+TOP_GRT_OVERFLOW_LIMIT ?= 0
+
 $(TOP)/grt.hash: $(TOP_GRT_INPUTS) FORCE
-	$(call content_stamp,$(TOP_GRT_INPUTS),$(TOP_TILE_DIGEST))
+	$(call content_stamp,$(TOP_GRT_INPUTS),$(TOP_TILE_DIGEST) overflow limit $(TOP_GRT_OVERFLOW_LIMIT))
 
 $(TOP)/grt.odb: $(TOP)/grt.hash
-	$(call run_stage,$(TOP)/grt.log,$(TOP_ENV) $(OPENROAD) -no_init -no_splash -exit flow/top/grt.tcl)
+	$(call run_stage,$(TOP)/grt.log,$(TOP_ENV) TOP_GRT_OVERFLOW_LIMIT=$(TOP_GRT_OVERFLOW_LIMIT) $(OPENROAD) -no_init -no_splash -exit flow/top/grt.tcl)
 
 TOP_ROUTE_INPUTS := $(TOP)/grt.odb flow/top/route.tcl $(TOP_COMMON) $(TOP_SDC)
 

@@ -39,15 +39,23 @@ set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.10
 
 # A bounded number of congestion iterations, so that a floorplan that
-# cannot route stops here with its report instead of spinning
+# cannot route stops here with its report instead of spinning. Twenty
+# iterations, restarted three times, did not remove the last 696 units
+# that three iterations leave.
 set congestion_report $build_dir/grt_congestion.rpt
 file delete -force $congestion_report
-global_route -allow_congestion -congestion_iterations 20 \
+global_route -allow_congestion -congestion_iterations 3 \
   -congestion_report_file $congestion_report -verbose
 
+# Overflow allowed into detailed routing: none, unless a run that is known
+# to be dirty sets TOP_GRT_OVERFLOW_LIMIT, and its records say so
+set overflow_limit 0
+if {[info exists ::env(TOP_GRT_OVERFLOW_LIMIT)] && $::env(TOP_GRT_OVERFLOW_LIMIT) ne ""} {
+  set overflow_limit $::env(TOP_GRT_OVERFLOW_LIMIT)
+}
 set overflow [report_overflow $congestion_report]
-puts "grt: overflow $overflow after global routing"
-if {$overflow > 0} {
+puts "grt: overflow $overflow after global routing, limit $overflow_limit"
+if {$overflow > $overflow_limit} {
   write_db $build_dir/grt_congested.odb
   puts "grt: FAIL global routing overflows; the database is grt_congested.odb"
   exit 1
