@@ -32,3 +32,6 @@ icp_top,cts,7.9,0.0,-1.9,,,9476.7,dfa4c47
 icp_top,global_route,,,,247908,,9476.7,dfa4c47
 icp_top,cts,11.6,0.0,-26.7,,,9494.4,62bf309
 icp_top,global_route,,,,136650,,9494.4,62bf309
+icp_top,place,-47.2,-47.2,8.3,,,8947.0,bc51291
+icp_top,cts,-7.7,-19.7,4.5,,,9814.1,bc51291
+icp_top,global_route,,,,696,,9814.1,bc51291

@@ -78,5 +78,58 @@ fix is to pass the pose between the solver and the transform one word a
 cycle, as the sums now pass to the register file, and to give the result
 merge room beside the west tiles' pins.
 
-Not done: detailed routing, fill, GDS and the top's whole sign-off run,
-which wait for global routing without overflow.
+4 Pose port and west strip
+==========================
+
+A count of the nets whose pins lie on both sides of a vertical cut, on
+the clock tree database of 62bf309, read 1,202 nets at x = 100 um, 2,252
+at x = 150 um, 1,653 at x = 200 um and 974 at x = 250 um. At x = 150 um
+768 of them were ``pose`` and ``new_pose``, and 497 were the result
+merge's own nets.
+
+The solver now returns the pose one word a cycle and keeps a copy of its
+own (commit 0cfed27, design review R26). On that RTL, placed and with its
+trees built, the same two-iteration global route read 92,995 (run
+build/top_grt_dev3). Of it, 89,117 lay between x = 100 and 150 um, over
+both west tiles and in the spine, among the result merge's nets, the west
+tiles' pins, the transform and the register file.
+
+The register file, the control and the transform then moved out of the
+spine into the west strip between the RAM columns, which held 313 um2 of
+cells in 3,694 um2 (plan 5.3). The spine's fences fell from 62.6% to
+51.5% of their area, and the result merge came to lie over the west
+tiles' pins. Placement then read -47.2 ps of setup (the solver's skip
+flag) and the trees -7.7 ps and +4.5 ps of hold (commit 0cfed27 with the
+solver mapped for 700 ps, commit bc51291, which moved its area by 0.2 um2). The same
+two-iteration global route then read::
+
+   Layer    Resource   Demand   Usage   Max H / Max V / Total Overflow
+   M2         613369   236976  38.64%      2 /  0 / 18
+   M3         553535   243674  44.02%      0 /  1 / 1
+   M4         602655   261961  43.47%      3 /  0 / 24
+   M5         403734   151588  37.55%      1 /  2 / 21
+   M6        1091538   136341  12.49%      3 /  1 / 600
+   M7        1973347   124443   6.31%      1 /  2 / 32
+   Total     5238178  1154983  22.05%     10 /  6 / 696
+
+.. table:: Global routing overflow, two overflow iterations
+
+   ================================  ==============  =====================
+   Change                            Total overflow  Wire length
+   ================================  ==============  =====================
+   sums 1,024 bits (dfa4c47)         247,908         1,115,839 um
+   sums port (62bf309)               136,650         1,033,349 um
+   pose word port (RTL of 0cfed27)   92,995          961,201 um
+   west strip units (bc51291)        696             826,979 um
+   ================================  ==============  =====================
+
+What is left lies on M6 over the east RAM column (x 40 to 60 um, y 90 to
+140 um), where the nets between the strip and the spine cross: the RAMs
+block M1 to M4, M5 runs vertically, and the supply via stacks from M5 to
+M8 take about a third of M6's tracks. The stage's own run of twenty
+congestion iterations, restarted three times as the router took the
+non-default rules off clock nets, had not removed it after 35 minutes and
+was stopped.
+
+Not done at the time of this record: detailed routing, fill, GDS and the
+top's whole sign-off run.
