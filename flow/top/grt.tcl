@@ -71,12 +71,21 @@ repair_timing -setup -setup_margin 15 -max_passes 10
 repair_timing -hold -hold_margin 10
 repair_timing -setup -setup_margin 15 -max_passes 10
 
-# Repair cells are legalized and their nets routed again
+# Repair cells are legalized and their nets routed again, and the
+# overflow is judged again against the same limit
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
-global_route -end_incremental
+file delete -force $congestion_report
+global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
 global_connect
+set overflow [report_overflow $congestion_report]
+puts "grt: overflow $overflow after repair, limit $overflow_limit"
+if {$overflow > $overflow_limit} {
+  write_db $build_dir/grt_congested.odb
+  puts "grt: FAIL global routing overflows after repair; the database is grt_congested.odb"
+  exit 1
+}
 
 estimate_parasitics -global_routing
 lassign [stage_timing] grt_setup grt_tns grt_hold
