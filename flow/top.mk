@@ -99,11 +99,14 @@ $(TOP)/grt.odb: $(TOP)/grt.hash
 
 TOP_ROUTE_INPUTS := $(TOP)/grt.odb flow/top/route.tcl $(TOP_COMMON) $(TOP_SDC)
 
+# Last detailed routing iteration; empty, the router runs until it converges
+TOP_DRT_END_ITER ?=
+
 $(TOP)/route.hash: $(TOP_ROUTE_INPUTS) FORCE
-	$(call content_stamp,$(TOP_ROUTE_INPUTS),$(TOP_TILE_DIGEST))
+	$(call content_stamp,$(TOP_ROUTE_INPUTS),$(TOP_TILE_DIGEST) end iteration $(TOP_DRT_END_ITER))
 
 $(TOP)/route.odb: $(TOP)/route.hash
-	$(call run_stage,$(TOP)/route.log,$(TOP_ENV) $(OPENROAD) -no_init -no_splash -exit flow/top/route.tcl)
+	$(call run_stage,$(TOP)/route.log,$(TOP_ENV) TOP_DRT_END_ITER=$(TOP_DRT_END_ITER) $(OPENROAD) -no_init -no_splash -exit flow/top/route.tcl)
 
 TOP_FINISH_INPUTS := $(TOP)/route.odb flow/top/finish.tcl $(TOP_COMMON) $(TOP_SDC)
 

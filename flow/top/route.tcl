@@ -19,7 +19,15 @@ lassign [stage_timing] grt_setup grt_tns grt_hold
 # Detailed routing
 # ---------------------------------------------------------------------------
 
-detailed_route -output_drc $build_dir/route_drc.rpt -verbose 1
+# A run known to be dirty may stop the router after a given iteration
+# (TOP_DRT_END_ITER), to get a routed database whose violations are
+# counted below; unset, the router runs until it converges
+set route_args {}
+if {[info exists ::env(TOP_DRT_END_ITER)] && $::env(TOP_DRT_END_ITER) ne ""} {
+  lappend route_args -droute_end_iter $::env(TOP_DRT_END_ITER)
+  puts "route: stopping after iteration $::env(TOP_DRT_END_ITER)"
+}
+detailed_route -output_drc $build_dir/route_drc.rpt -verbose 1 {*}$route_args
 
 set violations 0
 if {[file exists $build_dir/route_drc.rpt]} {
