@@ -225,7 +225,10 @@ and in the neck beside the east stations. ``stream_in``, the scan store's
 logic, ``regfile``, ``icp_control`` and ``pose_transform`` sit in the west
 strip between the RAM columns, beside the RAM pins and the west-edge ports;
 in the spine the last three crowded the west tiles' pins, where the top's
-global routing overflowed (design review R26). No span between tiles is left as an empty channel wider
+global routing overflowed (design review R26). The two RAMs of each column stand
+12 um apart at the spine's height, so that the nets between the strip and
+the spine, and the west-edge ports, cross the RAM columns on M2 and M4 as
+well as M6. No span between tiles is left as an empty channel wider
 than 12 um. The west-edge pins stand on M6, because the RAM columns behind
 them block M1 to M4.
 

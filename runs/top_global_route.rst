@@ -133,3 +133,46 @@ was stopped.
 
 Not done at the time of this record: detailed routing, fill, GDS and the
 top's whole sign-off run.
+
+5 Gap between the RAMs
+======================
+
+The nets between the west strip and the spine cross the east RAM column
+on M6 alone. An experiment placed each column's two RAMs 12 um apart,
+the gap at y 102 to 114 um in the middle of the spine's height, so that
+M2 and M4 cross there too (RAMs at y 18 and 114 um in place of 24 and
+108 um; run build/top_ramgap, on the synthesized netlist of commit
+bc51291, flow scripts of commit 4a280cf with that one change to the
+floorplan, six threads). Placement read -43.7 ps, the trees +17.8 ps of
+setup and +6.5 ps of hold, and the same two-iteration global route::
+
+   Layer    Resource   Demand   Usage   Max H / Max V / Total Overflow
+   M2         613827   245894  40.06%      2 /  0 / 8
+   M3         555207   244308  44.00%      0 /  0 / 0
+   M4         602407   268285  44.54%      1 /  0 / 6
+   M5         403519   152302  37.74%      1 /  1 / 5
+   M6        1091538   125185  11.47%      2 /  0 / 145
+   M7        1973347   118210   5.99%      0 /  1 / 2
+   Total     5239845  1154184  22.03%      6 /  2 / 166
+
+The wire length was 820,971 um. The 166 units left are spread in ones
+and twos over the east RAM column and the result merge. The gap is in
+the floorplan from the commit that adds this section on.
+
+6 First detailed routing
+========================
+
+Before the gap, the global routing stage ran on the clock tree database
+of commit bc51291 with an overflow limit of 1,000 for a first, dirty pass
+(make top-grt TOP_GRT_OVERFLOW_LIMIT=1000). Three congestion iterations
+left 581 units, and 681 after repair and the incremental route; repair
+took setup from -34.3 to -6.7 ps (TNS -27.9 ps, the solver's accumulator)
+and hold to +10.0 ps with 682 hold buffers, at global-route parasitics.
+
+Detailed routing on that database ran 35 minutes to 80% of its first
+iteration, with 97,874 violations counted there, against 10,113 at the
+end of the tile's first iteration. A second run, told to stop after its
+third iteration (TOP_DRT_END_ITER=2) and sharing the cores with the gap
+experiment, had reached 80% of the first iteration after 47 minutes.
+Both were stopped, the second because it could not end in the time left
+for this pass. The top has no routed database yet.

@@ -122,7 +122,11 @@ puts [format "floorplan: channel between west and east tiles %.3f um" \
 set ram_channel  24.0
 set ram_left_x   [snap [expr {($strip_width - 2 * $ram_width - $ram_channel) / 2.0}] 0.048]
 set ram_right_x  [snap [expr {$ram_left_x + $ram_width + $ram_channel}] 0.048]
-set ram_bottom_y [snap [expr {($die_height - 2 * $ram_height) / 2.0}] 0.048]
+# The two RAMs of a column stand 12 um apart at the spine's height, so
+# that the strip's nets to the spine cross the east column on M2 and M4
+# as well as M6
+set ram_gap      12.0
+set ram_bottom_y [snap [expr {($die_height - 2 * $ram_height - $ram_gap) / 2.0}] 0.048]
 
 set rams {}
 foreach inst [$block getInsts] {
@@ -132,7 +136,7 @@ set rams [lsort -dictionary $rams]
 foreach name $rams index [lsearch -all $rams *] {
   set column [expr {$index / 2}]
   set x [expr {$column == 0 ? $ram_left_x : $ram_right_x}]
-  set y [expr {$ram_bottom_y + ($index % 2) * $ram_height}]
+  set y [expr {$ram_bottom_y + ($index % 2) * ($ram_height + $ram_gap)}]
   set orientation [expr {$column == 0 ? "MY" : "R0"}]
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation
   puts [format "floorplan: %s %s at (%.3f, %.3f)" $name $orientation $x $y]
@@ -219,7 +223,7 @@ foreach {name units} $spine_fences area $fence_areas {
 
 make_fence strip $strip_units \
   [expr {$ram_left_x + $ram_width + 1.0}] $ram_bottom_y \
-  [expr {$ram_right_x - 1.0}] [expr {$ram_bottom_y + 2 * $ram_height}]
+  [expr {$ram_right_x - 1.0}] [expr {$ram_bottom_y + 2 * $ram_height + $ram_gap}]
 
 # ---------------------------------------------------------------------------
 # Ports: west edge, M6, within the spine's span
