@@ -35,3 +35,4 @@ icp_top,global_route,,,,136650,,9494.4,62bf309
 icp_top,place,-47.2,-47.2,8.3,,,8947.0,bc51291
 icp_top,cts,-7.7,-19.7,4.5,,,9814.1,bc51291
 icp_top,global_route,,,,696,,9814.1,bc51291
+icp_top,grt,-6.7,-27.9,10.0,681,,9893.8,da9dae2

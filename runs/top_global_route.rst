@@ -100,7 +100,9 @@ cells in 3,694 um2 (plan 5.3). The spine's fences fell from 62.6% to
 51.5% of their area, and the result merge came to lie over the west
 tiles' pins. Placement then read -47.2 ps of setup (the solver's skip
 flag) and the trees -7.7 ps and +4.5 ps of hold (commit 0cfed27 with the
-solver mapped for 700 ps, commit bc51291, which moved its area by 0.2 um2). The same
+solver mapped for 700 ps, commit bc51291, which moved its area by 0.2 um2).
+The trees' register means were 450.6 ps (clk), 440.8 ps (clk_lite) and
+456.8 ps (tile registers, through the tile view), estimates. The same
 two-iteration global route then read::
 
    Layer    Resource   Demand   Usage   Max H / Max V / Total Overflow

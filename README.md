@@ -8,28 +8,35 @@ rigid update is solved by Horn's quaternion method with Jacobi rotations in
 32-bit fixed point. The block is built in ASAP7 for 900 MHz at the slow
 corner, as a top level `icp_top` with four instances of the tile `icp_tile`.
 
-![icp_top after its clock trees, RTL of commit 62bf309 (runs/top_clock_tree.rst)](runs/icp_top_cts.png)
+![icp_top after its clock trees, commit bc51291 (runs/top_global_route.rst)](runs/icp_top_cts.png)
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit 62bf309
+The design is **not signed off**. The RTL was frozen at commit 62bf309
 (doc/plan.rst, section 5.4): the placed tile is at 52.4% utilization in
-a 168.048 x 84.240 um outline, and the die is 412.128 x 216.000 um.
+a 168.048 x 84.240 um outline, and the die is 412.128 x 216.000 um. One
+change followed, for a reason from the top's global routing report: the
+solver returns the pose one word a cycle and keeps its own copy of it
+(commit 0cfed27, design review R26; the solve takes 3,450 cycles).
 
 The tile is signed off: its whole `signoff run` gave SIGNOFF PASS (27
 checks) on the routed tile at commit bb86e3c, with the figures recorded in
 runs/signoff.csv, and its GDS, abstract and per-corner timing views are
-built by make (runs/icp_tile_final.png). The top has its clock trees
-(runs/top_clock_tree.rst), but its first global routing overflowed along
-the spine and was stopped (runs/top_global_route.rst). The register
-file's 1,024-bit sums bus has since been narrowed to one sum at a time
-(commit 62bf309), and on that RTL the top was placed and its trees built
-again; global routing still overflows (136,650 against 247,908), now led
-by the 384-bit pose buses between the solver and the transform. The top has no detailed routing, GDS or whole sign-off run
-yet, and flat timing of both levels has not run, since it needs the
-top's extracted parasitics. Open items, with figures, are listed in
-`signoff/pending`. `make ci` passed all twelve steps from a fresh clone
-at commit a28ea69.
+built by make (runs/icp_tile_final.png).
+
+The top is not routed. Its global routing overflow went from 247,908 to
+136,650 with the sums port, to 92,995 with the pose word port, and to 696
+once the register file, control and transform moved into the west strip
+(two-iteration runs, runs/top_global_route.rst). A first, dirty pass let
+681 units through to detailed routing, which was stopped in its first
+iteration (97,874 violations at 80% after 35 minutes). An experiment with
+12 um between the RAMs of each column took the overflow to 166, and that
+gap is now in the floorplan; its build through the global routing stage
+is in runs/top_global_route.rst. The top has no detailed routing, GDS or
+whole sign-off run yet, and flat timing of both levels has not run, since
+it needs the top's extracted parasitics. Open items, with figures, are
+listed in `signoff/pending`. `make ci` passed all twelve steps from a
+fresh clone at commit a28ea69; CI has not been run since.
 
 Figures below name their runs. Power, IR drop and the SRAM timing rest on
 the abstract SRAM models and the estimated SRAM power, so they are
@@ -38,9 +45,9 @@ estimates.
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Core clock | 900 MHz at SS with 5% OCV | tile +20.0 ps setup, +8.4 ps hold (sign-off, routed, extracted) | runs/signoff.csv (tile, commit bb86e3c) |
-| | | top +11.6 ps setup, -26.7 ps hold after the clock trees, placement parasitics, before route-stage repair | runs/top_clock_tree.rst (RTL 62bf309) |
-| Throughput | at most 12 cycles per correspondence | 11.04 (bench workload, 2,048 x 2,048, visit limit 32) | bench, commit 62bf309 |
-| Solve | at most 4,000 cycles | 3,438 cycles | bench, commit 62bf309 |
+| | | top -6.7 ps setup, +10.0 ps hold after repair at global routing with 681 overflow (estimate, not routed) | runs/top_global_route.rst (commit da9dae2) |
+| Throughput | at most 12 cycles per correspondence | 11.04 (bench workload, 2,048 x 2,048, visit limit 32) | bench, commit 0cfed27 |
+| Solve | at most 4,000 cycles | 3,450 cycles | bench, commit 0cfed27 |
 | Tile size | about 25,000 cells | 23,840 cells at synthesis (3 walkers) | runs/signoff.csv |
 | Top size | about 17,000 cells | about 49,800 cells at synthesis, solver about 20,000 (open) | runs/top_first_placement.rst |
 | Tile utilization | 52% at RTL freeze | 52.4% at placement | doc/plan.rst 5.4 |
@@ -48,10 +55,10 @@ estimates.
 | Channels between tiles | at most 12 um | 11.66 um | flow/check_rules.py |
 | Static IR drop | 0.5% tile, 2.0% top | tile passes sign-off's ir check (estimate); top 3.2% by the flow's own estimate, sign-off not run (open) | tile sign-off, runs/top_placement_tile_views.rst |
 | SLVT share | at most 25% of cells | tile 0.7% of logic cells (final netlist), top 1.1% at placement | runs/own_checks_seen_failing.rst |
-| Clock balance | clk_lite within 30 ps of clk | 10.6 ps after the trees (estimate); tile registers 13.5 ps after the top's | runs/top_clock_tree.rst (RTL 62bf309) |
+| Clock balance | clk_lite within 30 ps of clk | 9.8 ps after the trees (estimate); tile registers 6.2 ps after the top's | runs/top_global_route.rst (commit bc51291) |
 | Bus latencies | broadcast 3, result 3, map write 5 | 2, 2 and 4 on every bit | flow/check_bus_latency.py |
 | DRC and LVS (tile) | clean | pass | runs/signoff.csv (tile) |
-| Coverage | 90% of lines and branches | top 99.6% lines, 98.8% branches; tile passes | signoff coverage, commit 62bf309 |
+| Coverage | 90% of lines and branches | top 99.6% lines, 98.8% branches; tile passes | signoff coverage, commit 0cfed27 |
 | Mutants | 26 of 30 and 14 of 20 | tile 26 of 30 and 19 of 20, top 26 of 30 and 18 of 20 | runs/bench_mutants.rst |
 
 ## Documents
@@ -75,6 +82,7 @@ Verilog, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts in
 | `make tile-place`, `make tile-handoff` | the tile through placement, or to GDS, LEF and Liberty (one corner a session) |
 | `make top-place`, `make top-cts`, `make top-grt`, `make top-route`, `make top-gds` | the top's stages on the tile's views; `top-grt` stops with its congestion report when global routing overflows |
 | `make signoff` | both levels rebuilt, `signoff run` on each and the project's own checks; it stops at the top's global routing today |
+| `make top-grt TOP_GRT_OVERFLOW_LIMIT=N`, `make top-route TOP_DRT_END_ITER=K` | a run known to be dirty: let N units of global routing overflow through, stop detailed routing after iteration K |
 | `make check-bus-latency`, `make check-scan-shift`, `make check-xprop-elaborated` | register count on the spine buses, scan shift through every chain, four-state reset simulation |
 | `make check-flat-timing`, `make check-clocks`, `make check-slvt` | flat timing of both levels in OpenSTA (setup at SS, hold at SS and FF, both modes), clock balance and skew per group, SLVT share |
 | `python3 -m model.selfcheck` | the reference model against brute force and the kd-tree rules |
