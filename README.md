@@ -36,7 +36,7 @@ is in runs/top_global_route.rst. The top has no detailed routing, GDS or
 whole sign-off run yet, and flat timing of both levels has not run, since
 it needs the top's extracted parasitics. Open items, with figures, are
 listed in `signoff/pending`. `make ci` passed all twelve steps from a
-fresh clone at commit a28ea69; CI has not been run since.
+fresh clone at commit 8deeeef (top mutants 26 of 30 and 18 of 20 there).
 
 Figures below name their runs. Power, IR drop and the SRAM timing rest on
 the abstract SRAM models and the estimated SRAM power, so they are
