@@ -36,3 +36,6 @@ icp_top,place,-47.2,-47.2,8.3,,,8947.0,bc51291
 icp_top,cts,-7.7,-19.7,4.5,,,9814.1,bc51291
 icp_top,global_route,,,,696,,9814.1,bc51291
 icp_top,grt,-6.7,-27.9,10.0,681,,9893.8,da9dae2
+icp_top,place,-43.7,-43.7,9.2,,,8947.2,47b483e
+icp_top,cts,17.8,0.0,6.5,,,9803.6,47b483e
+icp_top,grt,,,,88,,9803.6,47b483e

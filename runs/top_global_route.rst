@@ -161,6 +161,13 @@ The wire length was 820,971 um. The 166 units left are spread in ones
 and twos over the east RAM column and the result merge. The gap is in
 the floorplan from the commit that adds this section on.
 
+Built by make from commit 47b483e (the gap in the floorplan), placement
+and the trees repeated the experiment's figures (-43.7 ps, then +17.8 ps
+setup and +6.5 ps hold). The global routing stage, with its three
+congestion iterations, left 88 units against its limit of 0, stopped
+with its congestion report and wrote grt_congested.odb in place of
+grt.odb, as it is written to do.
+
 6 First detailed routing
 ========================
 

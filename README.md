@@ -31,8 +31,10 @@ once the register file, control and transform moved into the west strip
 681 units through to detailed routing, which was stopped in its first
 iteration (97,874 violations at 80% after 35 minutes). An experiment with
 12 um between the RAMs of each column took the overflow to 166, and that
-gap is now in the floorplan; its build through the global routing stage
-is in runs/top_global_route.rst. The top has no detailed routing, GDS or
+gap is now in the floorplan. Built by make from commit 47b483e, the trees
+read +17.8 ps setup and +6.5 ps hold (estimates), and the global routing
+stage stopped at 88 units of overflow against its limit of 0
+(runs/top_global_route.rst). The top has no detailed routing, GDS or
 whole sign-off run yet, and flat timing of both levels has not run, since
 it needs the top's extracted parasitics. Open items, with figures, are
 listed in `signoff/pending`. `make ci` passed all twelve steps from a
