@@ -185,3 +185,89 @@ third iteration (TOP_DRT_END_ITER=2) and sharing the cores with the gap
 experiment, had reached 80% of the first iteration after 47 minutes.
 Both were stopped, the second because it could not end in the time left
 for this pass. The top has no routed database yet.
+
+7 Supply via stacks over M6
+===========================
+
+The congestion report of the stage in section 5 put most of the 88 units
+on M6 (119 of the 133 units that the router's own table counts over all
+layers). Over the scan RAMs, whose obstructions cover M1 to M4, M6 is the
+only horizontal layer left, and every stack from a top M5 strap to an M8
+strap covered the strap's whole 2 um width on M6 (cut arrays of 18 rows).
+VDD and VSS straps of 2 um every 6 um closed two thirds of M6's tracks
+there, at every M5 strap.
+
+An experiment on the clock tree database of 47b483e took the supply wires
+off, built the grid again with the stacks above the top's M5 straps held
+to two rows of cuts (add_pdn_connect -max_rows 2; the tiles' stacks stay
+full), and ran the stage's global route (three congestion iterations,
+same layer adjustments):
+
+.. table:: Global route on the 47b483e trees, supply grid rebuilt
+
+   ===============================  ============  ==============  ===========
+   Stacks M5 to M8 (core)           report units  router's total  wire (um)
+   ===============================  ============  ==============  ===========
+   18 rows (the stage, section 5)   88            133             832,046
+   2 rows                           7             34              783,386
+   2 rows, M6 and M7 adjusted 0.05  7             34              783,386
+   1 row                            4             15              788,113
+   ===============================  ============  ==============  ===========
+
+M6's demand rose from 125,763 to 204,743 once the stacks let it through.
+The 7 units left lie at x 97 to 109 um, y 107 to 114 um, among the result
+merge's cells, on M4 and M6. The layer adjustment of M6 changed nothing.
+A single row of cuts gained 3 units more and halves the cuts again; it
+was not taken. The flow from this section's commit builds the grid with
+two rows and places with the router's layer adjustments, routability
+driven, for the result merge's 7 units.
+
+8 Routability-driven placement, gated branches, the stage's verdict
+===================================================================
+
+Built by make from the flow with two rows of cuts and routability-driven
+placement (global_placement -routability_driven, with the router's layer
+adjustments set beforehand; the placer inflated cells by 2.8%), placement
+read -48.6 ps setup and the trees +16.1 ps setup and -7.0 ps hold (clk
+registers 450.8 ps, clk_lite 455.4 ps, tile registers 458.0 ps). The
+global routing stage's first route left no overflow. After repair (261
+hold buffers) the incremental route ended with congestion: 5 units in
+the report, again at x 97 to 100 um, y 107 to 114 um, and at the
+solver's west end (x 215 to 222 um).
+
+The nets on those edges were the roots of the result merge's 32 gated
+clock branches, which carry the tree's double-spacing rule. Routes from
+the start (three congestion iterations) on the repaired databases that
+the stage wrote, with the rule taken off some clock nets first:
+
+.. table:: Global route again on repaired databases
+
+   ==============================================  ==============================
+   Database and change                             router's total (report units)
+   ==============================================  ==============================
+   first stage's, no change                        15 (2)
+   first stage's, rule off 106 nets under 40 um    0 (5)
+   stage with the 40 um rule, after repair         15 (2); its first route 0 (0)
+   that database, rule off the merge's 32 roots    0 (2)
+   that database, rule off all 40 left             61 (46)
+   ==============================================  ==============================
+
+The last row shows how far one route differs from the next on a small
+change. The stage was then run with the rule off both kinds (138 nets,
+8 trunk nets keeping it): its first route, before any repair, left 48
+units (42 in the report), among them single units over the north-west
+tile (x 64 to 103 um, y 140 to 170 um) where the tile's supply stacks
+leave M6 no track. The spine's middle sits at the edge of its capacity,
+and a route there is not settled by one change of rule. That version was
+not kept: the stage takes the rule off the clock nets under 40 um only
+(half-perimeter of their pins), and the trunks keep it.
+
+The stage's verdict is now the router's own: the total of its final
+table over all layers, and at least 1 where it warns that it finished
+with congestion (GRT-0115). The report's units, which count edges of the
+two-dimensional grid and at times disagree with the table (5 units
+against a table of 0 above), are printed beside it. After repair the
+nets are routed again from the start, since an incremental route prints
+no table. The parser was seen to fail: on output with no final table it
+stops the stage with an error, on a log that holds GRT-0115 it returns at
+least 1, and on the three logs above it returns 15, 0 and 61.

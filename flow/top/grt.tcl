@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 read_db $build_dir/cts.odb
+set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints
 set_parasitic_model
@@ -16,7 +17,8 @@ unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
 set signal_layers M2-M7
 set_routing_layers -signal $signal_layers -clock M4-M7
 
-# Sum of the overflow figures in a congestion report; no report means none
+# Units in a congestion report, where the router lists each crowded edge
+# of its two-dimensional grid; no report means none
 proc report_overflow {path} {
   if {![file exists $path]} {
     return 0
@@ -28,24 +30,63 @@ proc report_overflow {path} {
   return $total
 }
 
+# The router's own verdict: the total of its final table over all layers,
+# and whether it warned that it finished with congestion (GRT-0115). A
+# route whose table cannot be read fails.
+proc route_overflow {output} {
+  set start [string last "Final congestion report:" $output]
+  set totals [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} \
+    [string range $output [expr {max($start, 0)}] end]]
+  if {$start < 0 || [llength $totals] == 0} {
+    error "grt: no final congestion table in the router's output"
+  }
+  set total [lindex $totals end]
+  if {[string match {*GRT-0115*} $output]} {
+    return [expr {max($total, 1)}]
+  }
+  return $total
+}
+
+# Global route from the start, echoed and kept for its verdict
+proc run_global_route {report} {
+  file delete -force $report
+  tee -variable ::route_output [list global_route -allow_congestion -congestion_iterations 3 \
+    -congestion_report_file $report -verbose]
+  return [route_overflow $::route_output]
+}
+
 # ---------------------------------------------------------------------------
 # Global routing
 # ---------------------------------------------------------------------------
 
-# A quarter of the tracks of M2 to M5 is held back for pin access and vias.
-# M6 and M7 keep 10%: over the tiles the supply via stacks already block
-# about a third of M6, and the router sees those blockages itself.
-set_global_routing_layer_adjustment M2-M5 0.25
-set_global_routing_layer_adjustment M6-M7 0.10
+# Layer adjustments as the placer saw them (settings.tcl)
+set_top_layer_adjustments
+
+# Clock nets whose pins lie within 40 um of each other route without the
+# tree's non-default rule (double spacing). The rule guards the long
+# wires of the trunks; on short nets it only crowded the spine's middle,
+# where the result merge's gated branches start (runs/top_global_route.rst).
+set ndr_kept 0
+set ndr_cleared 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL"} continue
+  set box [$net getTermBBox]
+  if {[ord::dbu_to_microns [expr {[$box dx] + [$box dy]}]] < 40.0} {
+    $net setNonDefaultRule NULL
+    incr ndr_cleared
+  } else {
+    incr ndr_kept
+  }
+}
+puts "grt: non-default rule kept on $ndr_kept clock nets, taken off $ndr_cleared"
 
 # A bounded number of congestion iterations, so that a floorplan that
 # cannot route stops here with its report instead of spinning. Twenty
 # iterations, restarted three times, did not remove the last 696 units
 # that three iterations leave.
 set congestion_report $build_dir/grt_congestion.rpt
-file delete -force $congestion_report
-global_route -allow_congestion -congestion_iterations 3 \
-  -congestion_report_file $congestion_report -verbose
+set overflow [run_global_route $congestion_report]
+set edges [report_overflow $congestion_report]
 
 # Overflow allowed into detailed routing: none, unless a run that is known
 # to be dirty sets TOP_GRT_OVERFLOW_LIMIT, and its records say so
@@ -53,8 +94,7 @@ set overflow_limit 0
 if {[info exists ::env(TOP_GRT_OVERFLOW_LIMIT)] && $::env(TOP_GRT_OVERFLOW_LIMIT) ne ""} {
   set overflow_limit $::env(TOP_GRT_OVERFLOW_LIMIT)
 }
-set overflow [report_overflow $congestion_report]
-puts "grt: overflow $overflow after global routing, limit $overflow_limit"
+puts "grt: overflow $overflow after global routing, limit $overflow_limit ($edges units on edges of the two-dimensional grid)"
 if {$overflow > $overflow_limit} {
   write_db $build_dir/grt_congested.odb
   puts "grt: FAIL global routing overflows; the database is grt_congested.odb"
@@ -71,16 +111,15 @@ repair_timing -setup -setup_margin 15 -max_passes 10
 repair_timing -hold -hold_margin 10
 repair_timing -setup -setup_margin 15 -max_passes 10
 
-# Repair cells are legalized and their nets routed again, and the
-# overflow is judged again against the same limit
+# Repair cells are legalized, and the nets are routed again from the
+# start, so that the router's final table judges the result: an
+# incremental route prints none, and one ended with congestion here
 detailed_placement
 check_placement -verbose
-global_route -start_incremental
-file delete -force $congestion_report
-global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
+set overflow [run_global_route $congestion_report]
+set edges [report_overflow $congestion_report]
 global_connect
-set overflow [report_overflow $congestion_report]
-puts "grt: overflow $overflow after repair, limit $overflow_limit"
+puts "grt: overflow $overflow after repair, limit $overflow_limit ($edges units on edges of the two-dimensional grid)"
 if {$overflow > $overflow_limit} {
   write_db $build_dir/grt_congested.odb
   puts "grt: FAIL global routing overflows after repair; the database is grt_congested.odb"

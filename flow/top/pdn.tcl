@@ -36,9 +36,19 @@ add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2
 
 # Above M6 the default via arrays break the cut spacing rules, so every
 # connection through V6 to V8 takes a wider cut pitch.
+#
+# The stacks from the M5 straps up to M8 keep two rows of cuts. Full
+# stacks spanned the whole 2 um of each M8 strap on M6 and M7 and, over
+# the scan RAMs, where M6 is the only horizontal layer left, they closed
+# two thirds of its tracks: global routing overflowed there (88 units in
+# three iterations). With two rows, the same global route left 7 units,
+# all at the result merge (runs/top_global_route.rst). The top's own
+# cells draw about 0.1 mA a stack (104 mW estimated over some 1,700
+# stacks a rail); sign-off's ir check judges the drop. The tiles' stacks
+# stay full: they carry the tiles' current.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.114 0.114} -max_rows 2
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # ---------------------------------------------------------------------------

@@ -53,9 +53,13 @@ foreach blockage [$block getBlockages] {
 }
 
 # Timing weights come from a trial repair that is not kept, since buffers
-# that it kept would belong to no fence.
+# that it kept would belong to no fence. The placer also inflates cells
+# where its routing estimate crowds: without it, the global route's last
+# overflow lay among the result merge's cells, where the tiles' result
+# buses meet (runs/top_global_route.rst).
+set_top_layer_adjustments
 global_placement -density $density -pad_left 1 -pad_right 1 \
-  -timing_driven -keep_resize_below_overflow 0
+  -timing_driven -routability_driven -keep_resize_below_overflow 0
 
 foreach box $notch_boxes {
   lassign $box x0 y0 x1 y1

@@ -4,6 +4,10 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
+# Detailed routing is most of the top's run and has the machine to
+# itself: twelve threads, pinned, so that a run repeats exactly
+set_thread_count 12
+
 read_db $build_dir/grt.odb
 set ::clock_tree_built 1
 read_constraints
@@ -27,7 +31,7 @@ if {[info exists ::env(TOP_DRT_END_ITER)] && $::env(TOP_DRT_END_ITER) ne ""} {
   lappend route_args -droute_end_iter $::env(TOP_DRT_END_ITER)
   puts "route: stopping after iteration $::env(TOP_DRT_END_ITER)"
 }
-detailed_route -output_drc $build_dir/route_drc.rpt -verbose 1 {*}$route_args
+detailed_route -output_drc $build_dir/route_drc.rpt -drc_report_iter_step 1 -verbose 1 {*}$route_args
 
 set violations 0
 if {[file exists $build_dir/route_drc.rpt]} {

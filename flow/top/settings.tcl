@@ -22,3 +22,11 @@ foreach corner $corners {
     read_liberty -corner $corner [format $::env(TILE_LIBERTY) $corner]
   }
 }
+
+# Global routing layer adjustments, read by the router and by the
+# routability-driven placer alike. A quarter of the tracks of M2 to M5 is
+# held back for pin access and vias; M6 and M7 keep 10%.
+proc set_top_layer_adjustments {} {
+  set_global_routing_layer_adjustment M2-M5 0.25
+  set_global_routing_layer_adjustment M6-M7 0.10
+}
