@@ -34,7 +34,7 @@ endef
 define run_stage
 	@echo "run: $(2)"
 	@$(2) > $(1) 2>&1 || { tail -40 $(1); echo "failed: see $(1)"; exit 1; }
-	@grep -h '^floorplan:\|^grt:\|^place:\|^cts:\|^route:\|^finish:\|^gds:\|^pdn:\|^synth:\|^scan_' $(1) || true
+	@grep -h '^floorplan:\|^grt:\|^place:\|^cts:\|^route:\|^eco:\|^finish:\|^gds:\|^pdn:\|^synth:\|^scan_' $(1) || true
 endef
 
 # ---------------------------------------------------------------------------

@@ -2,7 +2,7 @@
 # top.mk : icp_top flow stages, included by the Makefile
 # ===========================================================================
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-finish top-gds top-picture top-record top-clean
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-eco top-finish top-gds top-picture top-record top-clean
 
 TOP        := build/icp_top
 TOP_COMMON := $(sort $(wildcard flow/common/*.tcl)) flow/top/settings.tcl
@@ -32,6 +32,7 @@ top-place:     $(TOP)/place.odb
 top-cts:       $(TOP)/cts.odb
 top-grt:       $(TOP)/grt.odb
 top-route:     $(TOP)/route.odb
+top-eco:       $(TOP)/eco.odb
 top-finish:    $(TOP)/final.odb
 top-gds:       $(TOP)/final.gds
 
@@ -108,7 +109,16 @@ $(TOP)/route.hash: $(TOP_ROUTE_INPUTS) FORCE
 $(TOP)/route.odb: $(TOP)/route.hash
 	$(call run_stage,$(TOP)/route.log,$(TOP_ENV) TOP_DRT_END_ITER=$(TOP_DRT_END_ITER) $(OPENROAD) -no_init -no_splash -exit flow/top/route.tcl)
 
-TOP_FINISH_INPUTS := $(TOP)/route.odb flow/top/finish.tcl $(TOP_COMMON) $(TOP_SDC)
+# Timing repair on the routed database, with extracted parasitics
+TOP_ECO_INPUTS := $(TOP)/route.odb flow/top/eco.tcl $(TOP_COMMON) $(TOP_SDC)
+
+$(TOP)/eco.hash: $(TOP_ECO_INPUTS) FORCE
+	$(call content_stamp,$(TOP_ECO_INPUTS),$(TOP_TILE_DIGEST))
+
+$(TOP)/eco.odb: $(TOP)/eco.hash
+	$(call run_stage,$(TOP)/eco.log,$(TOP_ENV) $(OPENROAD) -no_init -no_splash -exit flow/top/eco.tcl)
+
+TOP_FINISH_INPUTS := $(TOP)/eco.odb flow/top/finish.tcl $(TOP_COMMON) $(TOP_SDC)
 
 $(TOP)/finish.hash: $(TOP_FINISH_INPUTS) FORCE
 	$(call content_stamp,$(TOP_FINISH_INPUTS),$(TOP_TILE_DIGEST))
@@ -134,7 +144,7 @@ top-picture: $(TOP)/$(PICTURE_STAGE).odb
 	$(PYTHON_EXE) flow/top/picture.py $(TOP)/picture.txt runs/icp_top_$(PICTURE_STAGE).png
 
 # Appends the stage records of the last build to the run table
-TOP_RECORD_STAGES ?= synth floorplan pdn place cts grt route final
+TOP_RECORD_STAGES ?= synth floorplan pdn place cts grt route eco final
 
 top-record:
 	@commit=$$(git rev-parse --short HEAD); \

@@ -1,0 +1,138 @@
+# ===========================================================================
+# eco.tcl : icp_top timing repair on the routed database
+# ===========================================================================
+#
+# Repair judged on extracted parasitics. The routed nets stay; only the nets
+# whose pins were added, resized or moved lose their wires and are routed
+# again. With no violation the database passes through unchanged.
+
+source [file join [file dirname [info script]] settings.tcl]
+
+read_db $build_dir/route.odb
+file delete -force $build_dir/eco_drc.rpt
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_constraints
+set_parasitic_model
+apply_dont_use
+unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_top_layer_adjustments
+
+# Extracted parasitics, read back for every corner
+proc extract_and_read {path} {
+  global platform_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $path
+  read_spef $path
+}
+
+extract_and_read $build_dir/eco_before.spef
+lassign [stage_timing] setup_before tns_before hold_before
+puts [format "eco: routed and extracted, setup %.1f ps, TNS %.1f ps, hold %.1f ps" \
+  $setup_before $tns_before $hold_before]
+
+# Margins: hold keeps 5 ps, since flat timing has read hold inside a block
+# a few ps worse than the block alone; setup keeps 5 ps for the sign-off
+# extraction's differences
+set hold_margin 5
+set setup_margin 5
+
+set changed_nets 0
+if {$setup_before < $setup_margin || $hold_before < $hold_margin} {
+  # Each instance's master, place and pin connections before repair
+  proc instance_state {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+  }
+  array set before {}
+  foreach inst [$block getInsts] {
+    set before([$inst getName]) [instance_state $inst]
+  }
+
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -setup -setup_margin $setup_margin -max_passes 5
+
+  # Unchanged cells stay where they are; new and resized ones are legalized
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Nets on a new, resized, moved or rewired instance (pin swaps), and the
+  # nets of removed buffers, which now end where the buffer stood
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set state [instance_state $inst]
+    if {[info exists before($name)] && $before($name) eq $state} {
+      unset before($name)
+      continue
+    }
+    foreach net_name [lindex $state 3] {
+      if {$net_name ne ""} { dict set touched $net_name 1 }
+    }
+    if {[info exists before($name)]} {
+      foreach net_name [lindex $before($name) 3] {
+        if {$net_name ne ""} { dict set touched $net_name 1 }
+      }
+      unset before($name)
+    }
+  }
+  foreach name [array names before] {
+    foreach net_name [lindex $before($name) 3] {
+      if {$net_name ne ""} { dict set touched $net_name 1 }
+    }
+  }
+  foreach net_name [dict keys $touched] {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+      dict unset touched $net_name
+    } else {
+      dict set touched $net_name $net
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr changed_nets
+  }
+  puts "eco: $changed_nets nets on changed instances routed again"
+
+  global_route -end_incremental -allow_congestion
+  detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
+  global_connect
+  extract_and_read $build_dir/eco_after.spef
+}
+
+set violations 0
+if {[file exists $build_dir/eco_drc.rpt]} {
+  set violations [llength [regexp -all -inline {violation type:} [exec cat $build_dir/eco_drc.rpt]]]
+} elseif {$changed_nets == 0} {
+  set violations [lindex [split [exec cat $build_dir/route.record] ,] 5]
+}
+lassign [stage_timing] setup_wns setup_tns hold_wns
+puts [format "eco: setup %.1f ps, TNS %.1f ps, hold %.1f ps, %d nets routed again, %s violations" \
+  $setup_wns $setup_tns $hold_wns $changed_nets $violations]
+
+lassign [utilization] cells rows
+write_stage_record eco [list eco [format %.1f $setup_wns] [format %.1f $setup_tns] \
+  [format %.1f $hold_wns] {} $violations [format %.1f $cells]]
+write_db $build_dir/eco.odb
