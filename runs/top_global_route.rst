@@ -271,3 +271,67 @@ nets are routed again from the start, since an incremental route prints
 no table. The parser was seen to fail: on output with no final table it
 stops the stage with an error, on a log that holds GRT-0115 it returns at
 least 1, and on the three logs above it returns 15, 0 and 61.
+
+9 Detailed routing from the stage's database
+============================================
+
+The global routing stage, run with an overflow limit of 20 (make top-grt
+TOP_GRT_OVERFLOW_LIMIT=20, a run known to be dirty), wrote grt.odb from
+commit d147fa6 with the router's table at 0 units before repair and 15
+after (2 in the report), setup -1.9 ps, TNS -2.0 ps and hold -13.3 ps at
+global-route parasitics. Detailed routing on twelve threads:
+
+.. table:: Detailed routing, iterations and violations
+
+   =========  ==========  =======
+   Iteration  Violations  Minutes
+   =========  ==========  =======
+   0          71,314      21.7
+   1          42,881      30.4
+   2          39,218      27.8
+   =========  ==========  =======
+
+In iteration 0, eolKeepOut (M2 11,445, M4 7,382), metal spacing (M3
+7,802) and shorts (M2 4,998) led. The report after iteration 2 holds
+33,138 entries; 19,000 of them lie in x 80 to 120 um, y 80 to 120 um,
+the west end of the middle fence, where the result merge's cells stand.
+Falling by a tenth an iteration, the run could not end in this session
+and was stopped in iteration 3.
+
+Cell area in 10 um windows of the spine (um2 of cells in 100 um2 of rows)
+gives the cause. After placement the result merge's windows held 58 to 87
+um2, like the rest of the spine (55 to 67). The clock trees took them to
+80 to 99: the result merge's 32 gated branches were built as trees of
+their own, with 288 clock buffers in x 70 to 130 um, y 88 to 120 um (32
+roots, then 104 and 152 at the next two levels, 76 um2), and 24 um2 of
+dummy loads. Most of the rise is hold buffers: 202 um2 of the 4,503 that
+the trees' stage put in (5,811 endpoints, -114.8 ps at the worst, on
+scan inputs). Cell area by source in that box:
+
+.. table:: Cell area in x 70 to 130 um, y 88 to 120 um (um2)
+
+   ==============  =========  ======  ==============
+   Source          placement  trees   global routing
+   ==============  =========  ======  ==============
+   result merge    956.8      965.9   965.9
+   gain buffers    92.5       92.7    92.7
+   accumulate      97.7       97.9    98.1
+   hold buffers    --         202.0   211.8
+   clock buffers   --         79.6    79.6
+   dummy loads     --         24.5    24.3
+   ==============  =========  ======  ==============
+
+The worst endpoints were scan inputs, and the delay cells were allowed
+(the stage frees HB*). The likely cause, not yet checked path by path, is
+chains that link registers of clock branches whose arrivals differ by up
+to about 115 ps. The next steps are there: the hold endpoints read by
+clock branch, chains stitched within a branch where they can be, and the
+gated branches balanced closer, judged at global route by the windows'
+cell area and at detailed routing by the first iteration's count in
+that area. An experiment with larger sink clusters
+(-sink_clustering_size 30 -sink_clustering_max_diameter 60) left the
+result merge's 288 clock buffers unchanged.
+
+For a first pass to GDS, as the run is known to be dirty, detailed routing
+was then run again and stopped after iteration 0 (make top-route
+TOP_DRT_END_ITER=0).

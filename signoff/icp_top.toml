@@ -5,6 +5,10 @@
 include = ["signoff/icp_top.limits.toml", "signoff/icp_top.power.toml"]
 design  = "designs/icp_top.json"
 
+# The top holds four tiles and the flat netlist is about 117,000 cells:
+# every tool gets four times its standard time-out
+patience = 4
+
 # clk_lite is clk divided by two outside the block, rising edges aligned
 related_clocks = [["clk", "clk_lite"]]
 

@@ -38,8 +38,16 @@ puts [format "eco: routed and extracted, setup %.1f ps, TNS %.1f ps, hold %.1f p
 set hold_margin 5
 set setup_margin 5
 
+# Repair waits for a clean route: on a database that detailed routing
+# left with violations, which a run known to be dirty writes, the router
+# would first have to clear them all, so the database passes through
+set route_violations [lindex [split [exec cat $build_dir/route.record] ,] 5]
+if {$route_violations > 0} {
+  puts "eco: the routed database has $route_violations violations; no repair until the route is clean"
+}
+
 set changed_nets 0
-if {$setup_before < $setup_margin || $hold_before < $hold_margin} {
+if {$route_violations == 0 && ($setup_before < $setup_margin || $hold_before < $hold_margin)} {
   # Each instance's master, place and pin connections before repair
   proc instance_state {inst} {
     set nets {}
