@@ -14,6 +14,9 @@ def main():
         print("usage: gds.py FINAL_DEF TILE_GDS OUTPUT_GDS")
         return 2
     def_file, tile_gds, gds_file = sys.argv[1:]
+    # KLayout finds relative LEF and layout paths from the DEF's folder, and
+    # skips a layout that it cannot find there without an error
+    tile_gds = os.path.abspath(tile_gds)
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 
     # LEF paths in full, since the technology file's count from its folder
