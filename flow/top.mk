@@ -2,7 +2,7 @@
 # top.mk : icp_top flow stages, included by the Makefile
 # ===========================================================================
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-eco top-finish top-gds top-picture top-record top-clean
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-eco top-finish top-gds top-picture top-layout-picture top-record top-clean
 
 TOP        := build/icp_top
 TOP_COMMON := $(sort $(wildcard flow/common/*.tcl)) flow/top/settings.tcl
@@ -142,6 +142,13 @@ top-picture: $(TOP)/$(PICTURE_STAGE).odb
 	$(TOP_ENV) PICTURE_DB=$< PICTURE_BOXES=$(TOP)/picture.txt \
 	  $(OPENROAD) -no_init -no_splash -exit flow/top/picture.tcl > $(TOP)/picture.log 2>&1
 	$(PYTHON_EXE) flow/top/picture.py $(TOP)/picture.txt runs/icp_top_$(PICTURE_STAGE).png
+
+# Picture of the routed top, every routing layer shown (the tile's
+# picture script serves both levels)
+top-layout-picture: $(TOP)/final.odb
+	$(TOP_ENV) PICTURE_STAGE=final PICTURE=runs/icp_top_final.png \
+	  xvfb-run -a -s "-screen 0 1920x1080x24" \
+	  $(OPENROAD) -gui -no_splash -exit flow/tile/picture.tcl > $(TOP)/layout_picture.log 2>&1
 
 # Appends the stage records of the last build to the run table
 TOP_RECORD_STAGES ?= synth floorplan pdn place cts grt route eco final

@@ -99,6 +99,11 @@ names  = ["s_axis_tdata[48]", "s_axis_tdata[49]", "s_axis_tdata[50]", "s_axis_td
 reason = "bits 63 to 48 of a stream beat are ignored by the beat format"
 
 [[allow]]
+what   = "unread_input"
+names  = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "the registers are 32 bits wide at word addresses, and the register file ignores address bits 1:0 (Interface, section 5.1 Access)"
+
+[[allow]]
 what   = "constant_output"
 names  = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
 reason = "the slave answers only OKAY (00) or SLVERR (10), so bit 0 of each response is 0"
