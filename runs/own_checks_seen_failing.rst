@@ -86,8 +86,25 @@ OpenSTA passes no edge through a clock gate whose test enable is held at
 the shift clock. The same inputs then gave no unchecked pin in any
 session, and the functional sessions had none before.
 
-5 Not checked
+5 Stage checks of the top's flow
+===============================
+
+The global routing stage's verdict (flow/top/grt.tcl, route_overflow)
+stopped with an error on router output that holds no final congestion
+table, returned at least 1 on a log that holds the router's warning
+GRT-0115, and returned 15, 0, 61 and 0 on four logged routes whose tables
+read so (runs/top_global_route.rst, section 8). In the stage it stopped
+two builds, at 15 units after repair and at 48 before it.
+
+The GDS step (flow/top/gds.py) stopped on its check that the tile's cell
+has layout, when KLayout had skipped the tile's GDS given by a relative
+path (runs/top_first_signoff.rst).
+
+6 Not checked
 =============
 
-No run has yet passed, because the routed top is missing. A failure to
-parse a report line and a session time-out were not provoked.
+Flat timing and the clock check have now run on the routed top: flat
+timing failed on the dirty route's slack, and the clock and SLVT checks
+passed (runs/top_first_signoff.rst); no run of flat timing has passed at
+the top yet. A failure to parse a report line and a session time-out
+were not provoked.

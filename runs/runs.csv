@@ -39,3 +39,9 @@ icp_top,grt,-6.7,-27.9,10.0,681,,9893.8,da9dae2
 icp_top,place,-43.7,-43.7,9.2,,,8947.2,47b483e
 icp_top,cts,17.8,0.0,6.5,,,9803.6,47b483e
 icp_top,grt,,,,88,,9803.6,47b483e
+icp_top,place,-48.6,-48.6,8.8,,,8940.3,6148547
+icp_top,cts,16.1,0.0,-7.0,,,9800.2,6148547
+icp_top,grt,-1.9,-2.0,-13.3,15,,9856.8,6148547
+icp_top,route,-1.9,-2.0,-13.3,,47379,9856.8,6148547
+icp_top,eco,-50.4,-178.5,-5.7,,47379,9856.8,6148547
+icp_top,final,-50.4,-178.5,-5.7,,47379,9856.8,6148547

@@ -8,7 +8,7 @@ rigid update is solved by Horn's quaternion method with Jacobi rotations in
 32-bit fixed point. The block is built in ASAP7 for 900 MHz at the slow
 corner, as a top level `icp_top` with four instances of the tile `icp_tile`.
 
-![icp_top after its clock trees, commit bc51291 (runs/top_global_route.rst)](runs/icp_top_cts.png)
+![icp_top, dirty first route stopped after one iteration, flow of commit 6148547 (runs/top_first_signoff.rst)](runs/icp_top_final.png)
 
 ## Status
 
@@ -24,21 +24,22 @@ checks) on the routed tile at commit bb86e3c, with the figures recorded in
 runs/signoff.csv, and its GDS, abstract and per-corner timing views are
 built by make (runs/icp_tile_final.png).
 
-The top is not routed. Its global routing overflow went from 247,908 to
-136,650 with the sums port, to 92,995 with the pose word port, and to 696
-once the register file, control and transform moved into the west strip
-(two-iteration runs, runs/top_global_route.rst). A first, dirty pass let
-681 units through to detailed routing, which was stopped in its first
-iteration (97,874 violations at 80% after 35 minutes). An experiment with
-12 um between the RAMs of each column took the overflow to 166, and that
-gap is now in the floorplan. Built by make from commit 47b483e, the trees
-read +17.8 ps setup and +6.5 ps hold (estimates), and the global routing
-stage stopped at 88 units of overflow against its limit of 0
-(runs/top_global_route.rst). The top has no detailed routing, GDS or
-whole sign-off run yet, and flat timing of both levels has not run, since
-it needs the top's extracted parasitics. Open items, with figures, are
-listed in `signoff/pending`. `make ci` passed all twelve steps from a
-fresh clone at commit 8deeeef (top mutants 26 of 30 and 18 of 20 there).
+The top has been taken to GDS once, as a dirty first pass, and its whole
+`signoff run` gave SIGNOFF FAIL (20 checks passed; runs/top_first_signoff.rst).
+Built from the flow of commit 6148547, global routing let 15 units of
+overflow through after repair (limit 20 for that run) and detailed routing
+was stopped after its first iteration, with 47,379 violations in its report.
+A run to the end fell from 71,314 to 39,218 violations in three iterations
+and could not end in the session; most of what remained lies at the result
+merge, where the clock tree stage adds hold and clock buffers
+(runs/top_global_route.rst, sections 7 to 9). On that dirty layout, setup
+is -50.4 ps and hold -8.5 ps (sign-off and the flat timing check agree),
+the static drop is 2.59% on VDD and 4.17% on VSS beside the notch, and
+routing, DRC and LVS fail with the route. The bench passes on the final
+netlist (gatesim 22 of 22). Open items, with figures, are listed in
+`signoff/pending`. `make ci` passed all twelve steps from a fresh clone at
+commit 8deeeef (top mutants 26 of 30 and 18 of 20 there, the same in the
+whole top run).
 
 Figures below name their runs. Power, IR drop and the SRAM timing rest on
 the abstract SRAM models and the estimated SRAM power, so they are
@@ -47,7 +48,7 @@ estimates.
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Core clock | 900 MHz at SS with 5% OCV | tile +20.0 ps setup, +8.4 ps hold (sign-off, routed, extracted) | runs/signoff.csv (tile, commit bb86e3c) |
-| | | top -6.7 ps setup, +10.0 ps hold after repair at global routing with 681 overflow (estimate, not routed) | runs/top_global_route.rst (commit da9dae2) |
+| | | top -50.4 ps setup, -8.5 ps hold on the dirty first route, no ECO (sign-off, extracted; open) | runs/top_first_signoff.rst (flow of 6148547) |
 | Throughput | at most 12 cycles per correspondence | 11.04 (bench workload, 2,048 x 2,048, visit limit 32) | bench, commit 0cfed27 |
 | Solve | at most 4,000 cycles | 3,450 cycles | bench, commit 0cfed27 |
 | Tile size | about 25,000 cells | 23,840 cells at synthesis (3 walkers) | runs/signoff.csv |
@@ -55,11 +56,11 @@ estimates.
 | Tile utilization | 52% at RTL freeze | 52.4% at placement | doc/plan.rst 5.4 |
 | Outline | about 2.2:1 with the east notch | 412.1 x 216.0 um, 1.91:1 (open) | doc/plan.rst 5.4 |
 | Channels between tiles | at most 12 um | 11.66 um | flow/check_rules.py |
-| Static IR drop | 0.5% tile, 2.0% top | tile passes sign-off's ir check (estimate); top 3.2% by the flow's own estimate, sign-off not run (open) | tile sign-off, runs/top_placement_tile_views.rst |
-| SLVT share | at most 25% of cells | tile 0.7% of logic cells (final netlist), top 1.1% at placement | runs/own_checks_seen_failing.rst |
-| Clock balance | clk_lite within 30 ps of clk | 9.8 ps after the trees (estimate); tile registers 6.2 ps after the top's | runs/top_global_route.rst (commit bc51291) |
+| Static IR drop | 0.5% tile, 2.0% top | tile passes sign-off's ir check (estimate); top 2.59% VDD, 4.17% VSS by sign-off (estimate, open) | tile sign-off, runs/top_first_signoff.rst |
+| SLVT share | at most 25% of cells | tile 0.7%, top 1.9% of cells (final netlists) | runs/top_first_signoff.rst |
+| Clock balance | clk_lite within 30 ps of clk | 15.3 ps slow, 26.1 ps fast before clk's mean; tile registers within 20.5 ps (extracted, dirty route) | runs/top_first_signoff.rst |
 | Bus latencies | broadcast 3, result 3, map write 5 | 2, 2 and 4 on every bit | flow/check_bus_latency.py |
-| DRC and LVS (tile) | clean | pass | runs/signoff.csv (tile) |
+| DRC and LVS | clean | tile pass; top fail on the dirty route (open) | runs/signoff.csv (tile), runs/top_first_signoff.rst |
 | Coverage | 90% of lines and branches | top 99.6% lines, 98.8% branches; tile passes | signoff coverage, commit 0cfed27 |
 | Mutants | 26 of 30 and 14 of 20 | tile 26 of 30 and 19 of 20, top 26 of 30 and 18 of 20 | runs/bench_mutants.rst |
 
@@ -82,8 +83,8 @@ Verilog, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts in
 |---|---|
 | `make ci` |the test command: lock, design, bench and coverage at both levels, mutants, the tile's flow through placement, early sign-off of both levels, the floorplan and scan rule check |
 | `make tile-place`, `make tile-handoff` | the tile through placement, or to GDS, LEF and Liberty (one corner a session) |
-| `make top-place`, `make top-cts`, `make top-grt`, `make top-route`, `make top-gds` | the top's stages on the tile's views; `top-grt` stops with its congestion report when global routing overflows |
-| `make signoff` | both levels rebuilt, `signoff run` on each and the project's own checks; it stops at the top's global routing today |
+| `make top-place`, `make top-cts`, `make top-grt`, `make top-route`, `make top-eco`, `make top-gds` | the top's stages on the tile's views; `top-grt` stops with its congestion report when the router's table shows overflow; `top-eco` repairs timing on a clean route |
+| `make signoff` | both levels rebuilt, `signoff run` on each and the project's own checks; with the default limits it stops at the top's global routing today (15 units after repair) |
 | `make top-grt TOP_GRT_OVERFLOW_LIMIT=N`, `make top-route TOP_DRT_END_ITER=K` | a run known to be dirty: let N units of global routing overflow through, stop detailed routing after iteration K |
 | `make check-bus-latency`, `make check-scan-shift`, `make check-xprop-elaborated` | register count on the spine buses, scan shift through every chain, four-state reset simulation |
 | `make check-flat-timing`, `make check-clocks`, `make check-slvt` | flat timing of both levels in OpenSTA (setup at SS, hold at SS and FF, both modes), clock balance and skew per group, SLVT share |
@@ -97,5 +98,7 @@ some of the RTL's SystemVerilog, so the same bench runs on the RTL as
 elaborated by Yosys (`make check-xprop-elaborated`). Flat timing leaves
 `scan_en` free in shift mode, because OpenSTA passes no clock edge
 through a clock gate whose test enable is held at 1; it then times a
-superset of the shift paths. Flat timing and the clock check need the
-top's routed netlist and SPEF, so they fail today.
+superset of the shift paths. Flat timing and the clock check read the
+top's routed netlist and SPEF; on the dirty first route, flat timing
+fails on the same slack as sign-off, and the clock and SLVT checks pass
+(runs/top_first_signoff.rst).
