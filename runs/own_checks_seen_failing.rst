@@ -87,7 +87,7 @@ the shift clock. The same inputs then gave no unchecked pin in any
 session, and the functional sessions had none before.
 
 5 Stage checks of the top's flow
-===============================
+================================
 
 The global routing stage's verdict (flow/top/grt.tcl, route_overflow)
 stopped with an error on router output that holds no final congestion
