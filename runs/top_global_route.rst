@@ -324,7 +324,13 @@ scan inputs). Cell area by source in that box:
 The worst endpoints were scan inputs, and the delay cells were allowed
 (the stage frees HB*). The likely cause, not yet checked path by path, is
 chains that link registers of clock branches whose arrivals differ by up
-to about 115 ps. The next steps are there: the hold endpoints read by
+to about 115 ps. The placed database supports it: of the 6,867 links
+where a register's scan input is driven straight by another register,
+4,133 join registers on different clock nets, 2,489 of them between two
+of the result merge's 32 gated branches (which hold 83 registers each),
+and 279, 268, 265 and 223 in the solver's pose branches, the
+accumulator and the pose transform. The chains are stitched by place
+only. The next steps are there: the hold endpoints read by
 clock branch, chains stitched within a branch where they can be, and the
 gated branches balanced closer, judged at global route by the windows'
 cell area and at detailed routing by the first iteration's count in
