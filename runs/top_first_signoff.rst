@@ -95,3 +95,15 @@ clk_lite's registers 15.3 ps (slow) and 26.1 ps (fast) before clk's mean,
 against 30 ps; the tiles' registers within 20.5 ps of the top's, against
 33 ps; the top's clk registers spread over 104.5 ps at the slow corner.
 make check-slvt passed: SLVT 1.9% at the top and 0.7% in the tile, against 25%.
+
+4 The tile's whole run on the current RTL
+=========================================
+
+The top's levels check found the tile's passing report older than the
+top RTL change of design review R26. The tile's whole run was repeated
+on the same tile build at commit 5dc5228 (``signoff run
+signoff/icp_tile.toml -j 14``, 16 minutes): SIGNOFF PASS, 28 checks
+passed (frozen, antenna, rebuilt, levels, goals and faults not
+applicable), setup +20.0 ps, hold +8.4 ps, 61.7 mW, and its figures
+within 2% of the tile's rows in runs/signoff.csv. The top's levels check
+reads this report at its next run.

@@ -21,7 +21,8 @@ solver returns the pose one word a cycle and keeps its own copy of it
 
 The tile is signed off: its whole `signoff run` gave SIGNOFF PASS (27
 checks) on the routed tile at commit bb86e3c, with the figures recorded in
-runs/signoff.csv, and its GDS, abstract and per-corner timing views are
+runs/signoff.csv, and again (28 checks) on the current RTL at commit
+5dc5228 (runs/top_first_signoff.rst), and its GDS, abstract and per-corner timing views are
 built by make (runs/icp_tile_final.png).
 
 The top has been taken to GDS once, as a dirty first pass, and its whole
