@@ -341,3 +341,32 @@ result merge's 288 clock buffers unchanged.
 For a first pass to GDS, as the run is known to be dirty, detailed routing
 was then run again and stopped after iteration 0 (make top-route
 TOP_DRT_END_ITER=0).
+
+10 Scan chains kept to a clock net
+==================================
+
+The stitcher now orders each chain's flops by clock net: the nets in the
+loop order of their centres (east along the northern half of the band,
+back west along the southern half), each net's flops in that loop order.
+Built in an experiment from the pdn database of this build with the flow
+of commit 801175f and that change, on three threads, through placement and the clock trees
+only (not routed; the scan shift check has not run on it):
+
+.. table:: Scan links and the trees' stage, stitched by place and by clock net
+
+   ================================  ==============  ==============
+   Figure                            by place        by clock net
+   ================================  ==============  ==============
+   links across clock nets           4,133 of 6,867  133 of 6,866
+   hold endpoints at the trees       5,811           3,004
+   hold buffers at the trees         4,503           1,414
+   hold buffers in the merge's box   202.0 um2       11.5 um2
+   cells and taps after the trees    9,800.2 um2     9,440.2 um2
+   setup / hold after the trees      +16.1 / -7.0    +17.4 / +7.9
+   ================================  ==============  ==============
+
+The box is x 70 to 130 um, y 88 to 120 um. Its 10 um windows read 52
+to 96 um2 of cells in 100 um2 after the trees, against 80 to 99 before
+the change; the window at x 100 um, y 100 um read 87 after placement and
+96 after the trees. The change is in the flow from the commit that adds
+this section; it has not yet been routed.

@@ -105,6 +105,42 @@ proc loop_order {flops} {
   return $order
 }
 
+# Loop order by clock net: the flops of one clock net stay together, the
+# nets in loop order of their centres, each net's flops in loop order.
+# Stitched by place alone, 4,133 of 6,867 links joined flops of different
+# clock nets, mostly among the result merge's 32 gated branches, whose
+# arrivals differ after the trees; their shift paths then took 4,503
+# hold buffers. Kept to a clock net, 133 links cross and the trees'
+# stage put in 1,414 (runs/top_global_route.rst).
+proc loop_order_by_clock {flops} {
+  set groups [dict create]
+  foreach inst $flops {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set placed {}
+  dict for {name members} $groups {
+    set sx 0; set sy 0
+    foreach inst $members {
+      lassign [inst_centre $inst] x y
+      set sx [expr {$sx + $x}]; set sy [expr {$sy + $y}]
+    }
+    set n [llength $members]
+    lappend placed [list [expr {$sx / $n}] [expr {$sy / $n}] $name]
+  }
+  set by_y [lsort -integer -index 1 $placed]
+  set middle [lindex $by_y [expr {[llength $by_y] / 2}] 1]
+  set north {}; set south {}
+  foreach entry $placed {
+    if {[lindex $entry 1] >= $middle} { lappend north $entry } else { lappend south $entry }
+  }
+  set order {}
+  foreach entry [concat [lsort -integer -index 0 $north] [lsort -integer -decreasing -index 0 $south]] {
+    set members [loop_order [dict get $groups [lindex $entry 2]]]
+    lappend order {*}$members
+  }
+  return $order
+}
+
 proc connect_chain {chain flops} {
   set block [ord::get_db_block]
   set scan_in  [$block findBTerm "scan_in\[$chain\]"]
@@ -157,7 +193,7 @@ proc stitch_scan_chains {} {
     set last  [expr {($band + 1) * $count / $bands - 1}]
     set flops {}
     foreach entry [lrange $placed $first $last] { lappend flops [lindex $entry 1] }
-    connect_chain $chain [loop_order $flops]
+    connect_chain $chain [loop_order_by_clock $flops]
     lappend lengths $chain [llength $flops]
   }
   connect_chain $top_chain_clk_lite [loop_order $lite_flops]

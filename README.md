@@ -33,7 +33,10 @@ was stopped after its first iteration, with 47,379 violations in its report.
 A run to the end fell from 71,314 to 39,218 violations in three iterations
 and could not end in the session; most of what remained lies at the result
 merge, where the clock tree stage adds hold and clock buffers
-(runs/top_global_route.rst, sections 7 to 9). On that dirty layout, setup
+(runs/top_global_route.rst, sections 7 to 9). Most of those hold buffers
+served scan chains that hopped between clock branches; the flow now keeps
+each chain's links within a clock net, which through the clock trees cut
+them from 4,503 to 1,414 (section 10; not yet routed). On that dirty layout, setup
 is -50.4 ps and hold -8.5 ps (sign-off and the flat timing check agree),
 the static drop is 2.59% on VDD and 4.17% on VSS beside the notch, and
 routing, DRC and LVS fail with the route. The bench passes on the final
