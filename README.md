@@ -88,7 +88,7 @@ Verilog, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts in
 | `make ci` |the test command: lock, design, bench and coverage at both levels, mutants, the tile's flow through placement, early sign-off of both levels, the floorplan and scan rule check |
 | `make tile-place`, `make tile-handoff` | the tile through placement, or to GDS, LEF and Liberty (one corner a session) |
 | `make top-place`, `make top-cts`, `make top-grt`, `make top-route`, `make top-eco`, `make top-gds` | the top's stages on the tile's views; `top-grt` stops with its congestion report when the router's table shows overflow; `top-eco` repairs timing on a clean route |
-| `make signoff` | both levels rebuilt, `signoff run` on each and the project's own checks; with the default limits it stops at the top's global routing today (15 units after repair); `make signoff TOP_GRT_OVERFLOW_LIMIT=20 TOP_DRT_END_ITER=0` repeats the dirty first pass that runs/top_first_signoff.rst records |
+| `make signoff` | both levels rebuilt, `signoff run` on each and the project's own checks; with the default limits it stops at the top's global routing today (15 units after repair); `make signoff TOP_GRT_OVERFLOW_LIMIT=20 TOP_DRT_END_ITER=0` runs a dirty pass with the settings of the one that runs/top_first_signoff.rst records (built from the flow of commit 6148547) |
 | `make top-grt TOP_GRT_OVERFLOW_LIMIT=N`, `make top-route TOP_DRT_END_ITER=K` | a run known to be dirty: let N units of global routing overflow through, stop detailed routing after iteration K |
 | `make check-bus-latency`, `make check-scan-shift`, `make check-xprop-elaborated` | register count on the spine buses, scan shift through every chain, four-state reset simulation |
 | `make check-flat-timing`, `make check-clocks`, `make check-slvt` | flat timing of both levels in OpenSTA (setup at SS, hold at SS and FF, both modes), clock balance and skew per group, SLVT share |
