@@ -156,3 +156,5 @@ tile-clean:
 -include flow/checks.mk
 -include flow/scan.mk
 -include flow/flat.mk
+-include flow/handoff.mk
+-include flow/budgets.mk

@@ -74,19 +74,52 @@ The issue register stands at the west end of the spine beside
 spine, which covers the pins of the west tiles, and the east stations in
 the east fence, which covers the neck and the pins of the east tiles.
 
-No feedthrough is planned. A feedthrough would live in the tile master and
-so appear in all four instances, mirrored and with reversed pin order in
-the south pair.
+The following table gives the box of each station's cells as placed,
+repair buffers included, from the reference run: the previous outline
+(die 412.128 x 216.000 um), routed as a dirty first pass. It is replaced
+by the final run's figures when that run is made. ``make bus-report``
+writes this table and the other tables of the reference run below into
+build/reports/bus_report.rst, with the run named in its first line, and
+the same figures in plain text into build/reports/bus_report.txt.
+
+.. table:: Stations as placed, reference run
+
+   ================  =====  ==============  =============
+   Station           Cells  x (um)          y (um)
+   ================  =====  ==============  =============
+   ``u_bcast_west``  180    64.3 to 76.7    88.6 to 127.4
+   ``u_bcast_east``  180    190.1 to 275.1  88.6 to 129.6
+   ``u_result_nw``   250    69.4 to 77.7    93.7 to 127.4
+   ``u_result_sw``   238    66.0 to 90.3    88.6 to 122.3
+   ``u_result_ne``   192    189.5 to 284.7  89.4 to 129.9
+   ``u_result_se``   233    188.1 to 284.9  86.1 to 126.4
+   ================  =====  ==============  =============
+
+In the reference run the cells of each east station spread over 85 to
+97 um of the spine (x 188 to 285), while the east tiles' pins lie at x 244
+to 330. The plan places the east stations beside those pins.
+
+2.1 Feedthroughs
+----------------
+
+No feedthrough is planned and none is built. A feedthrough would live in
+the tile master and so appear in all four instances, mirrored and with
+reversed pin order in the south pair. The tile master's pins are exactly
+the ports of ``icp_tile`` (180 signal pins, none of direction inout), so
+no top net passes through a tile.
 
 3 Layers and tracks
 ===================
+
+3.1 Plan
+--------
 
 Tiles route on M1 to M5 and the top on M1 to M7, with M8 and M9 kept for
 power. The tiles' bus pins are on M5 along the south edge of the tile
 master, within 90 um of its west end. The north tiles are placed R0 and
 the south tiles MX, so every pin edge faces the spine and the pin order
 along it is the same in all four tiles. The following table gives the
-layers that each part of a bus route uses.
+layers that each part of a bus route was planned to use.
 
 .. table:: Layers
 
@@ -100,26 +133,35 @@ layers that each part of a bus route uses.
    Over the tiles                     none       no bus crosses a tile
    =================================  =========  =================================
 
-The pins of the first-cut tile are spaced by 0.48 um (ten M5 tracks) from
-2.03 um east of the tile's west edge. The following table gives the span
-of each pin group along the tile's south edge.
+The pins are spaced by 0.48 um (ten M5 tracks) from 2.03 um east of the
+tile's west edge, in the order that the tile's floorplan stage sets. The
+rule does not depend on the tile's width, so the 181.440 um tile of the
+current outline has the same spans as the reference run's tile. The
+following table gives the span of each pin group along the tile's south
+edge, read from the tile master in the reference run.
 
-.. table:: Tile pin spans (first cut)
+.. table:: Tile pin spans, reference run
 
-   ===============================================  ===============  ============
-   Pins                                             From the west    Count
-                                                    edge (um)
-   ===============================================  ===============  ============
-   ``bcast_in[79]`` to ``bcast_in[0]``              2.0 to 39.9      80
-   ``tile_id``, ``rst_n``, ``clk``, scan controls   40.4 to 42.8     6
-   ``scan_in``, ``scan_out``                        43.3 to 46.7     8
-   ``qry_credit``, ``res_credit``                   47.1 to 47.6     2
-   ``res_out[83]`` to ``res_out[0]``                48.1 to 87.9     84
-   ===============================================  ===============  ============
+   ==============  =====  =====  =====  =======================
+   Pins            Count  Layer  Edge   From the west edge (um)
+   ==============  =====  =====  =====  =======================
+   ``bcast_in``    80     M5     south  2.03 to 39.95
+   ``tile_id``     2      M5     south  40.43 to 40.91
+   ``rst_n``       1      M5     south  41.39 to 41.39
+   ``clk``         1      M5     south  41.87 to 41.87
+   ``scan_en``     1      M5     south  42.35 to 42.35
+   ``scan_mode``   1      M5     south  42.83 to 42.83
+   ``scan_in``     4      M5     south  43.31 to 44.75
+   ``scan_out``    4      M5     south  45.23 to 46.67
+   ``qry_credit``  1      M5     south  47.15 to 47.15
+   ``res_credit``  1      M5     south  47.63 to 47.63
+   ``res_out``     84     M5     south  48.11 to 87.95
+   ==============  =====  =====  =====  =======================
 
-The neck between the east tiles is 39.6 um tall, which gives 825
-horizontal tracks on M4 and 619 on M6, about 1,440 in all. The following
-table counts the bus wires that cross the west edge of the east pair.
+The neck between the east tiles is 39.96 um tall on the current outline
+(y 80.46 to 120.42), which gives 832 horizontal tracks on M4 and 624 on
+M6, about 1,450 in all. The following table counts the bus wires that
+cross the west edge of the east pair.
 
 .. table:: Bus wires into the neck
 
@@ -139,6 +181,89 @@ The buses take about 19% of the M4 and M6 tracks of the neck, so they fit
 without a feedthrough or a route over the tiles. The neck tracks are
 shared with the top-level nets between units on either side of it, which
 are not counted here.
+
+3.2 As routed
+-------------
+
+``make bus-report`` reads the routed top and groups its signal nets into
+the buses below. Each bus is followed from its driving register or port
+to its loads through the buffers and inverters between them, so repair
+and hold buffers count with the bus that they serve. The scan controls
+are counted over their whole fanout to every scan flop of the top, and
+the tile clock trunk from the ``clk`` port's buffers to the four tile
+pins. The following table gives the wire length of each bus by layer in
+the reference run (no wire on M1).
+
+.. table:: Bus wire length by layer, reference run (um)
+
+   ===================================  ====  =====  ======  ======  ======  ======  =====  ======
+   Bus                                  Nets  M2     M3      M4      M5      M6      M7     Total
+   ===================================  ====  =====  ======  ======  ======  ======  =====  ======
+   broadcast, issue to stations         156   1,665  621     2,555   401     5,226   217    10,684
+   broadcast west, station to tiles     172   233    297     528     1,344   582     2,161  5,144
+   broadcast east, station to tiles     190   212    287     807     1,341   2,516   2,315  7,478
+   tile reset, control to stations      2     57     7       11      11      82      10     178
+   tile reset west, station to tiles    2     1      3       9       0       28      44     85
+   tile reset east, station to tiles    2     1      1       1       6       93      42     144
+   result nw, tile to station           105   650    271     1,988   622     2,181   449    6,161
+   result sw, tile to station           142   945    236     2,061   763     1,834   559    6,399
+   result ne, tile to station           117   1,318  116     2,637   325     3,177   236    7,810
+   result se, tile to station           90    2,110  220     3,204   239     3,539   52     9,364
+   result nw, station to merge          260   627    897     1,368   365     1,030   79     4,365
+   result sw, station to merge          264   650    844     1,701   157     713     46     4,111
+   result ne, station to merge          228   778    653     2,554   895     7,124   938    12,943
+   result se, station to merge          261   721    805     2,542   763     5,479   614    10,923
+   credits nw                           8     10     17      16      3       85      50     181
+   credits sw                           9     9      13      36      12      80      3      153
+   credits ne                           10    34     18      203     9       130     20     414
+   credits se                           9     11     15      31      15      352     14     437
+   scan chains nw                       17    50     51      550     82      258     116    1,107
+   scan chains sw                       17    146    137     436     115     275     17     1,126
+   scan chains ne                       29    281    109     843     110     1,177   82     2,602
+   scan chains se                       29    500    82      875     198     926     93     2,674
+   tile ID ties                         8     2      19      5       15      1       1      43
+   tile clock trunk                     8     4      3       28      34      267     69     404
+   scan_en and scan_mode, whole fanout  560   6,824  11,673  16,864  10,891  10,645  8,602  65,498
+   stream port                          218   639    611     210     454     345     183    2,442
+   AXI4-Lite port                       311   1,390  2,249   922     1,096   1,822   1,517  8,997
+   top scan chain ports                 30    123    133     41      58      141     107    603
+   reset port                           2     19     2       3       1       0       0      27
+   ===================================  ====  =====  ======  ======  ======  ======  =====  ======
+
+Of the broadcast from the issue register, 10,122 um lead to both
+stations, 315 um to one station alone and 247 um to neither. Without the
+scan controls' fanout, the buses hold 107,000 um of wire: 36.9% on M6,
+24.5% on M4, 12.3% on M2, 9.4% on M7, 8.8% on M5 and 8.1% on M3.
+
+Any wire shape of a top net inside a tile instance's box is a pass over
+that tile, except within 0.5 um of the net's own pin on that tile. The
+tile's abstract blocks M1 to M5 only, so the top's router may use M6 and
+M7 over the tiles. The following table gives the wire over each tile in
+the reference run, for the buses above and for all other top nets.
+
+.. table:: Wire over the tiles, reference run (um)
+
+   =============  =====  ========  ==============
+   Tile           Layer  Bus nets  Other top nets
+   =============  =====  ========  ==============
+   ``u_tile_ne``  M6     1.3       0.6
+   ``u_tile_ne``  M7     0.2       0.7
+   ``u_tile_nw``  M5     0.0       0.7
+   ``u_tile_nw``  M6     181.0     1,180.5
+   ``u_tile_nw``  M7     157.1     1,922.4
+   ``u_tile_se``  M6     242.4     0.6
+   ``u_tile_se``  M7     7.1       1.0
+   ``u_tile_sw``  M6     281.6     30.6
+   ``u_tile_sw``  M7     9.8       21.1
+   =============  =====  ========  ==============
+
+The plan's rule of no bus over a tile does not hold in the reference run:
+880 um of bus wire cross the tiles, most of it result buses and credits
+that run over their own tile to reach a station, and 3,158 um of other
+top nets, most over ``u_tile_nw`` on M6 and M7. The 0.7 um of M5 is a
+jog of ``pose_data[8]`` at (75.8, 157.4) over the tile's M5 obstruction,
+one of the dirty route's violations. The route of the final run is judged
+by the same report.
 
 4 Latencies
 ===========
@@ -187,10 +312,20 @@ registers. It fails a path when any route differs from the cycle count of
 the plan or exceeds the bound, when the register that the route passes is
 not the named station, when a named register is missing, or when an end is
 not reached within three registers past the bound. The reserved broadcast
-bits must reach no tile register. The check is run by ``make
-check-bus-latency``. It can also read synthesized netlists of the top and
-the tile in place of the RTL, provided the synthesis keeps the register
-names.
+bits must reach no tile register. The check is run on the RTL by ``make
+check-bus-latency``, and on the final netlists of the release by ``make
+check-bus-latency-final`` (netlists in ``BUS_LATENCY_NETLISTS``, by default
+build/icp_top/final.v and build/icp_tile/final.v).
+
+On the final netlists the check finds registers by their RTL names, which
+synthesis changes. On the reference run's netlists all 18 paths failed
+with no register found: the top's names are joined by ``/`` and some
+registers take the name of the port that they drive
+(``u_bcast_west.word_q[5]`` is ``u_bcast_west/bcast_out[5]_reg``), the
+merge FIFO entries are one array (``u_result_merge/entry_q``), and the
+tile's result word register is named after its port (``res_out[k]_reg``
+for ``u_result_queue.out_word``). Until the check maps those names, the
+register count of record is the one on the RTL.
 
 5.2 Registers
 -------------

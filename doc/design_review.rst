@@ -327,3 +327,159 @@ Writing the reference model exposed the following gaps in the documents.
        the twelve words in order with done on the last, a reset during
        the return); every run's SOLVE_CYCLES and pose against the model;
        the top's global route
+
+5 Review of the reshaped outline
+================================
+
+The outline at RTL freeze (plan 5.4) turns the tile from 168.048 x
+84.240 um into 181.440 x 78.300 um and the die from 412.128 x 216.000 um
+into 438.912 x 200.880 um, with the spine at y 80.46 to 120.42 um and the
+notch from x 351.108 um. It was reviewed in the same way on the tile's
+floorplan and placement stages of the new outline, on the top's floorplan
+with a placeholder tile abstract, and on the top's placement stage run up
+to its legalization. Figures of the old outline come from its recorded
+runs. Every figure taken before routing is an estimate, and so is every
+bank read figure, because the bank model has no output drive.
+
+.. list-table:: Review of the reshaped outline
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R27
+     - high
+     - The pin channels grew from 8.0 to 11.4 um, and the rows beside the
+       banks, almost all in the channels, come to 1,614 um2 (21% of the
+       tile's rows). Global placement is blocked there, and 104 um2 of
+       cells stand in them. The walker band is 34.1 um tall and places
+       at 64.1% (3,957 um2 of cells in 6,173 um2 of rows) against about
+       59% on the old outline, while the tile reads 52.2%. At
+       placement 990 nets cross the tile's middle against 711 M4 and 756
+       M2 tracks (67% of both, 139% of M4), where the old outline had 862
+       nets on 1,723 tracks (50%). The placement stage's global route ends
+       with 317 units of overflow (M2 131, M4 165) against none before. In a
+       repeat of that route (315 units) all 273 congested gcells lie at
+       x 73 to 119 um, most at 81 to 90 um, over the whole height of the
+       band. The trial cut of the floorplan stage (869 nets, 59%) passed
+       the plan's limit of 70%.
+     - Two causes show in the placement. The crossbar's west half-row
+       multiplexer stands east of the middle (x 123 to 145 um), so 191
+       bits of raw read data from banks 0 to 3 cross it, and each walker
+       spreads over about 100 um of the band (walker 0 from x 42 to
+       158 um), so 480 walker nets cross it. Each half-row multiplexer
+       must be held beside its own half and each walker in its own third
+       of the band by placement regions, or the band must get rows back
+       (the lower rows of the pin channels, or a lower utilization). The
+       floorplan's cut must be judged against M4 and a usable share of
+       M2, not against all M2 tracks.
+     - the tile's placement stage of the reshaped outline (global routing
+       overflow 0, as on the old outline) and the cut in its record; the
+       tile's routing stage
+   * - R28
+     - medium
+     - The longest read runs from bank 0 (data pins at x 17.7 um) to
+       walker 0, whose difference registers stand at x 139 to 161 um. At
+       placement it is 167 um long through the crossbar (126 um to the
+       multiplexer, then 34 um to the walker) against 133 um on the old
+       outline. At placement parasitics (SS, 5% OCV, 10% on the banks,
+       ideal clocks) the data reach the walker at 348 ps with +45.5 ps of
+       slack, and bank 1 to walker 0 (365 ps, +28.7 ps) is the tile's
+       worst path. On the old outline the same paths read 338 and 358 ps
+       at placement and lost 19 and 50 ps of slack once routed, where
+       bank 0's read wire took 164 um with 51 um on M3 and 80 ps. The same
+       loss here leaves about +10 to -5 ps before the clock tree. For
+       comparison, 126 um of M4 alone (20 ohm/um, 0.19 fF/um) is 31 ps
+       from an ideal driver.
+     - None in the floorplan. The read part (about 350 to 400 ps) stays
+       within the plan's 475 ps, and the path's margin is set by the
+       walker's 17-bit difference (about 600 ps). The regions of R27 must
+       keep walker 0 and its multiplexer within the old outline's reach
+       of the west banks (about 130 um). If routed timing misses, the
+       banks' early clock (167 ps against a register mean of 237 ps on
+       the old tree) is the lever.
+     - the tile's routing stage and sign-off setup (func, SS) on the paths
+       from banks 0 and 1 to walker 0; an estimate until the banks have a
+       view with output drive
+   * - R29
+     - medium
+     - The stations are not placed beside their pins. The west fence
+       (x 62.21 to 76.46 um) holds ``u_result_nw`` and ``u_result_sw``
+       with ``query_issue`` and ``u_bcast_west``, and covers 26 of the 80
+       broadcast pins of each west tile and none of its result pins
+       (x 110.3 to 150.2 um). Each result bit runs west to its station and
+       back east to its FIFO in the middle fence, so the 172 result and
+       credit wires of the west pair cross x 76 to 110 um twice, where the
+       old top's detailed routing left 19,000 of its 33,138 violations.
+       The east stations float in the solver's 150 um fence: their
+       registers spread over x 202 to 289 um (broadcast) and 202 to
+       334 um (results). At global placement a station register stands a
+       median of 32 to 108 um and at most 156 um from its tile pin, where
+       the tile's port budget counts on at most 30 um of spine wire.
+     - Each station is placed by the floorplan beside its own pins, as
+       the bus plan (section 2) states: ``u_bcast_west`` over x 64 to
+       103 um, the west result stations over x 110 to 151 um, and the east
+       stations over x 257 to 296 um and 303 to 344 um, each in its own
+       fence or as fixed registers across the spine's height.
+     - the floorplan rule script (each station against its tile's pin
+       span); the top's global route of the reshaped outline (nets across
+       x = 100 um); flat timing of the tile ports
+   * - R30
+     - high
+     - The spine keeps its area (11,545 um2 against 11,556 um2) and its
+       fences their fill (50.8%, 51.4% and 51.6% at floorplan), but it is
+       39.96 um tall in place of 43.20 um, so each cut across it has 7.5%
+       fewer horizontal tracks (M4 832 from 900, M6 624 from 675). The old
+       top already ended at its limit (15 units of overflow after repair,
+       39,218 violations after three iterations of detailed routing). The
+       bus plan (section 3) counts 271 bus wires into the neck against
+       1,440 tracks of a 39.6 um spine and leaves out the top's own nets.
+       The solver holds 90% of the east fence's cells and the east fence
+       reaches the notch, so 63% of the solver's cell area stands in the
+       neck. At global placement 1,000 nets cross x = 255.3 um (717 of
+       them the solver's, 182 to tile pins) and 802 to 857 cross the neck
+       further east, against 1,456 M4 and M6 tracks, or 1,186 with the
+       router's held-back share. At x = 100 um 1,265 nets cross.
+     - The bus plan's neck table is counted again on the reshaped outline
+       with the solver's nets, and the figures of the spine (plan 4, bus
+       plan 3) are stated for its new height. If the neck overflows, the
+       solver's nets to the middle fence (719 cross x = 200.88 um) must be
+       shortened by ordering the east fence, since the neck cannot lose
+       the solver's area.
+     - the top's global route of the reshaped outline (overflow by gcell in
+       the neck and at x = 100 um); the bus plan's count
+   * - R31
+     - high
+     - The top's placement stage on the reshaped outline stops in
+       legalization (DPL-0036), and it does so again when repeated. The
+       repair buffer ``u_solver/wire16315`` on ``eigen_gap[2]``, which runs
+       from the register file at (38, 160) um to the solver, was dropped at
+       (66.9, 154.5) um over ``u_tile_nw``, 34 um above the spine. There
+       are no rows over a tile or a scan RAM, and the legalizer reaches
+       500 sites and 100 rows (27 um) while the tile's half-height is
+       39.2 um. The strip fence spans the RAM columns' full
+       height (y 10.4 to 190.4 um), so the register file's cells stand up
+       to 51 um north of the spine and its nets to the solver are drawn
+       across the tile's corner.
+     - The register file and the control are held near the spine's height
+       in the strip (their 309 um2 of cells fit y 80 to 140 um at 23%), so
+       that their nets leave through the gap between the RAMs, and the
+       legalizer's reach covers a tile's half-height (at least 150 rows),
+       or long-wire buffers are kept off the tiles and RAMs.
+     - the top's placement stage of the reshaped outline, which must write
+       its database
+
+The following cases were worked and found within the rules. The channel
+between the west and east tiles is 11.664 um, below 12 um by 0.336 um,
+and the tile origin is snapped down to keep it so. Every tile pin lies
+within 88 um of the tile's west end, so the last pin of the east tiles
+stands 7.8 um west of the notch. The west strip holds its fence at 40.3%,
+and the 12 um gap between the RAMs of each column is centred on the spine
+(y 94.4 to 106.4 um). Each pin channel holds 116 driven bank inputs, and
+five hold buffers for each take 42 um2 of its 401 um2 of rows. Each bank
+still gets three M5 straps with one rail on a single strap, as on the old
+outline. The die reads 2.185:1 and the notch 0.200 of the width and 0.199
+of the height.

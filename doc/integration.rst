@@ -19,14 +19,149 @@ the west edge.
 
 The ports, registers and bus formats are given in the interface document,
 and the function in the function document. These notes give what the chip
-around the block must provide. Figures marked as targets have not yet been
-measured on the routed block.
+around the block must provide to place it, power it and time it.
 
-2 Clocks
+Figures measured on a layout name their run. The layout of the current
+outline is being built, so most measured figures below come from the
+reference run: the previous outline (die 412.128 x 216.000 um, tile
+168.048 x 84.240 um), routed as a dirty first pass with detailed routing
+stopped after its first iteration (the run record of the top's first
+sign-off). Those figures show the order of magnitude and will be replaced
+by the final run's. Figures that rest on the abstract SRAM models (SRAM
+timing, power and IR drop) are estimates.
+
+2 Outline
+=========
+
+The block is a rectangle with a notch in the middle of its east edge. The
+notch holds the safety island's lockstep core, which the chip places
+there. The following table gives the outline at RTL freeze (Implementation,
+section 5.4). Coordinates are in um from the block's south-west corner.
+
+.. table:: Outline
+
+   ======================  ====================================================
+   Item                    Figure
+   ======================  ====================================================
+   Die                     438.912 x 200.880 um, 2.18:1
+   Notch                   x 351.108 to 438.912, y 80.46 to 120.42
+   Spine                   y 80.46 to 120.42, from x 62.208 to the notch
+   Tile                    181.440 x 78.300 um, four instances
+   u_tile_nw               R0 at (62.208, 120.42)
+   u_tile_sw               MX at (62.208, 2.16)
+   u_tile_ne               R0 at (255.312, 120.42)
+   u_tile_se               MX at (255.312, 2.16)
+   West strip              x 0 to 62.208, the four scan RAMs and the port logic
+   ======================  ====================================================
+
+The block has no cell, wire or via in the notch and no pin on its edges,
+and its bump plan keeps every pad off it (section 4.1). Inside the block
+the notch is a hard blockage on every layer, M1 to M9. Everywhere else
+the block uses every layer: signals on M1 to M7, and its power mesh on M8
+and M9. No chip signal may cross the block. The abstract (section 10) is
+a rectangle of the die's size that obstructs every layer over the block,
+with the notch drawn as an obstruction on every layer as well, so a chip
+floorplan that places the lockstep core in the notch must cut the notch
+out of the block's outline.
+
+3 Pins
+======
+
+Every signal pin is on the west edge, on M6, in one column centred on the
+spine. Pins stand on every second M6 track (0.128 um) with 0.512 um
+between groups, each pin 0.512 um deep and 0.032 um wide. There are no
+pins on the north, south or east edges or on the notch. The following
+table gives the groups from south to north. The span on the current
+outline follows from the floorplan stage's rule for the outline above;
+the placed pins are those of the abstract. The span of the reference run
+was measured on its routed database (``make bus-report``).
+
+.. table:: Pins by group, west edge, M6
+
+   ====================================  =====  ===================  ===================
+   Pins                                  Count  y on this outline    y, reference run
+                                                (um)                 (um)
+   ====================================  =====  ===================  ===================
+   s_axis_tdata[0:63], tvalid, tlast,    67     85.904 to 94.352     93.46 to 101.90
+   tready
+   clk                                   1      94.864               102.42
+   clk_lite                              1      95.376               102.93
+   rst_n                                 1      95.888               103.44
+   s_axil_* (AXI4-Lite order), irq       101    96.400 to 109.200    103.95 to 116.75
+   scan_en, scan_mode, scan_in[0:19],    42     109.712 to 114.960   117.26 to 122.51
+   scan_out[0:19]
+   ====================================  =====  ===================  ===================
+
+The AXI4-Lite group runs in the order awaddr, awvalid, awready, wdata,
+wstrb, wvalid, wready, bresp, bvalid, bready, araddr, arvalid, arready,
+rdata, rresp, rvalid, rready, irq, each bus from bit 0. The block has 213
+signal pins. The abstract's VDD and VSS pins include the M9 straps on
+which the bumps land (section 4).
+
+4 Power
+=======
+
+4.1 Supplies and bumps
+----------------------
+
+The block has one supply, VDD, and its ground VSS. Its corners are SS
+at 0.63 V, TT at 0.70 V and FF at 0.77 V. It is fed from a bump grid that
+the chip's package must provide over the block. The grid is part of the
+block's power plan, because the static drop inside the block is analysed
+with a source at each bump.
+
+Bump rows stand 20 um apart and alternate between VDD and VSS, starting
+with VDD in the south. Each row is shifted by half a pitch from the one
+below, so each rail has a bump every 40 um in x and in y. The lattice is
+centred on the die. A bump's pad is 16 um wide and lands on every M9
+strap of its rail beneath it. M8 and M9 carry straps 2.0 um wide at a
+6.0 um pitch across the whole die. A bump whose pad would overlap the
+notch moves out to the notch's nearer edge, 2 um clear of it.
+
+On the outline above this rule gives 10 rows of 11 bumps: 55 for VDD and
+55 for VSS. Two VDD bumps move south of the notch (y 70.46) and three VSS
+bumps move north of it (y 130.42). The power grid stage prints the count
+it placed, and writes the bump positions as the sign-off's source points
+(``signoff/icp_top.power.toml``).
+
+4.2 IR drop budget
+------------------
+
+The static drop limit of 2.5% of the supply on each rail is shared out
+between the levels, because their drops add. The tile takes 0.5% from its
+supply straps to its cells, and the top takes 2.0% from the bumps to the
+tile's strap pins and to its own cells. The drop from the chip's supply to
+the bumps is outside the block's 2.5%. The following table gives the
+split and the figures measured so far. All are estimates, because the
+SRAM power is estimated at 4 mW per 256x64 bank (32 in the block) and
+6 mW per 256x128 scan RAM (4 in the block).
+
+.. table:: Static IR drop per rail
+
+   =====  ======  =======================================================
+   Level  Limit   Measured (sign-off's ir check)
+   =====  ======  =======================================================
+   Tile   0.5%    0.468%, tile of the reference run (passes)
+   Top    2.0%    2.59% on VDD, 4.17% on VSS, reference run, beside the
+                  notch where that run's grid had no bump (fails)
+   Total  2.5%    not yet met at the top
+   =====  ======  =======================================================
+
+The reference run dropped the bumps over the notch, so the east tiles'
+corners beside it were fed from 30 um or more away. The rule of section
+4.1 moves those bumps instead. The block drew 290.9 mW in the sign-off
+power figure of the reference run (estimate), 280.9 mW of it in the
+macros (the four tiles, each with the power of its own run, and the scan
+RAMs).
+
+5 Clocks
 ========
 
+5.1 Requirements
+----------------
+
 The block has two clock inputs, timed inside the block as one synchronous
-system. The following table gives their requirements.
+system. The following table gives their requirements at the block's pins.
 
 .. table:: Clock requirements
 
@@ -43,45 +178,90 @@ system. The following table gives their requirements.
 ``clk``, so that every rising edge of ``clk_lite`` coincides with a rising
 edge of ``clk``. Paths between the two clocks have no synchronizer and are
 timed at one ``clk`` period. The skew between the two clock pins must stay
-within 20 ps in either direction, measured at the block boundary. The
-block adds these 20 ps to the setup and hold uncertainty of every path
-between the two clocks, so a larger skew on the chip is not covered by
-the block's sign-off.
+within 20 ps in either direction, measured at the block boundary, at
+every corner. The block adds these 20 ps to the setup and hold
+uncertainty of every path between the two clocks (53 ps setup, 28 ps
+hold), so a larger skew on the chip is not covered by the block's
+sign-off.
 
-The ``clk`` tree inside the block balances the tiles against the top's own
-registers, and the ``clk_lite`` tree is balanced to the mean ``clk``
-arrival within 30 ps. Insertion delays are given in the Liberty model of
-the block.
+5.2 Insertion delay
+-------------------
 
-3 Reset
+The ``clk`` tree runs along the spine as a trunk. It balances the tiles'
+registers, whose insertion delay behind the tile's clock pin is read from
+the tile's timing model, against the top's own registers. The
+``clk_lite`` tree serves the register file only and is delayed at its root
+until its registers are clocked within 15 ps of the mean ``clk`` arrival,
+against the plan's 30 ps.
+The following table gives the mean insertion delay from each clock pin to
+its registers and the spread, from the reference run (sign-off's clocks
+figures and ``make check-clocks``, extracted parasitics).
+
+.. table:: Clock insertion delay, reference run
+
+   ===============================  ======  ======  ======
+   Figure                           SS      TT      FF
+   ===============================  ======  ======  ======
+   clk, mean to the registers (ps)  435.9   328.2   268.1
+   clk_lite, mean (ps)              420.6   308.3   242.0
+   ===============================  ======  ======  ======
+
+At SS the top's ``clk`` registers spread over 104.5 ps, the tiles'
+registers lie within 20.5 ps of the top's mean, and ``clk_lite``'s
+registers are 15.3 ps before ``clk``'s mean (26.1 ps at FF), against
+30 ps. Inside each tile the registers spread over 19.7 ps (tile's
+sign-off). The registers on the block's port paths lie within 43.1 ps of
+the mean. The port budgets of section 7 count from the mean arrival, and
+the block's Liberty view carries its clock latencies into the chip's
+timing.
+
+6 Reset
 =======
 
 ``rst_n`` is active low, asserts asynchronously and is released through
-one synchronizer for each clock. There is one reset input, so both clock
-domains and all four tiles are always reset together.
+one two-flop synchronizer for each clock, each followed by one timed flop
+that drives its domain. There is one reset input, so both clock domains
+and all four tiles are always reset together.
 
 ``rst_n`` must be held low for at least 8 ``clk_lite`` cycles (16 ``clk``
 cycles, 17.8 ns), with both clocks running. The synchronous resets inside
 the block need clock edges, so a reset applied with stopped clocks is not
-complete until these cycles have run. While the reset is applied the ready
-outputs are low, so no transfer is accepted. A transfer in flight on the
-AXI4-Lite port is dropped without a response, so the host must reset its
-master together with the block.
+complete until these cycles have run. While the reset is applied the
+ready outputs are low, so no transfer is accepted. A transfer in flight on
+the AXI4-Lite port is dropped without a response, so the host must reset
+its master together with the block.
 
-The map and scan memories are not cleared by reset. A map loaded before a
-reset can be used after it, once ``MAP_COUNT`` and ``SCAN_COUNT`` have
-been written again.
+Release reaches the domains in a fixed order. The following table gives
+the edge at which each domain's reset register falls, counted from the
+first edge that samples ``rst_n`` high at the domain's synchronizer.
 
-In scan test (``scan_mode`` high) the synchronizers are bypassed and
-``rst_n`` drives the resets directly.
+.. table:: Reset release order
 
-4 Port timing
-=============
+   ==========================  ===================  ==========================================
+   Registers                   Reset falls at       Path
+   ==========================  ===================  ==========================================
+   top, ``clk`` domain         ``clk`` edge 3       two synchronizer stages, the timed flop
+   top, ``clk_lite`` domain    ``clk_lite`` edge 3  two synchronizer stages, the timed flop
+   tiles                       ``clk`` edge 6       the control's tile reset register (edge 4),
+                                                    the broadcast station (edge 5), the tile's
+                                                    own reset register
+   ==========================  ===================  ==========================================
 
-Each port is timed against the clock of its interface. The figures in the
-following table are the delays outside the block, which the chip must
-meet. The time left inside the block is the period less the external delay
-and the 33 ps setup uncertainty.
+The map and scan memories are not cleared by reset. In scan test
+(``scan_mode`` high) the synchronizers are bypassed and ``rst_n`` drives
+the resets directly.
+
+7 Port timing and budgets
+=========================
+
+7.1 Block ports
+---------------
+
+Each port is timed against the clock of its interface, counted from the
+mean clock arrival at the block's registers. The figures in the following
+table are the delays outside the block, which the chip must meet. The
+time left inside the block is the period less the external delay and the
+33 ps setup uncertainty.
 
 .. table:: Port budgets
 
@@ -93,20 +273,162 @@ and the 33 ps setup uncertainty.
    s_axil_* inputs                       clk_lite  in         0.900 ns    1.289 ns
    s_axil_* outputs                      clk_lite  out        1.000 ns    1.189 ns
    irq                                   clk_lite  out        1.000 ns    1.189 ns
+   scan_in, scan_out, shift              clk or    in, out    0.200 ns    9.767 ns
+                                         clk_lite
    ====================================  ========  =========  ==========  ============
 
-``s_axis_tready`` comes from a register, and a beat is taken in each
-cycle in which TVALID and TREADY are both high. ``irq`` comes from a
-``clk_lite`` register.
+Hold assumes no delay outside (minimum 0 ns). Each port is driven by a
+BUFx2 and loads 5 fF in the block's analysis. ``s_axis_tready`` comes from
+a register, and a beat is taken in each cycle in which TVALID and TREADY
+are both high. ``irq`` comes from a ``clk_lite`` register. Scan chains 0
+to 18 shift on ``clk`` and chain 19 on ``clk_lite``. ``scan_en`` and
+``scan_mode`` must be held low in functional mode, and they are timed
+with no outside delay. ``rst_n`` is bounded at one ``clk`` period from
+the pin on assertion only.
 
-``scan_en`` and ``scan_mode`` must be held low in functional mode. The
-scan ports are timed in mode shift only.
+7.2 Tile budgets
+----------------
 
-5 Host sequence
-===============
+Each tile pin is the end of a one-cycle path between a top station and a
+tile register. The tile's constraints split the period at the pin, half
+outside (0.5555 ns in functional mode, 5.0 ns in shift) against the mean
+register arrival inside the tile, so each level can be closed alone.
+``make check-port-budgets`` holds the routed top to these budgets at SS:
+each tile input's arrival from its station, counted from the tile's
+register clock arrival, must be within the input budget, and each tile
+output must leave within the tile's own share (the period less the
+budget and the uncertainty) and reach its station within the output
+budget. The tile's reference register lies between the earliest and the
+latest register arrival of the tile's timing model, and each figure is
+taken against the bound that reads worse. Scan pins are judged in shift,
+every other pin in functional mode. In shift ``scan_en`` is left free,
+because OpenSTA passes no clock edge through a clock gate whose test
+enable is held at 1. The following table gives the worst
+pin of each group, from the reference run.
 
-5.1 Load and start
-------------------
+.. table:: Tile pins against the tile's budgets, SS, reference run
+
+   ============  =====  =========  =====  =====  ===========================
+   Pins          Mode   Figure     ps     Limit  Worst pin
+   ============  =====  =========  =====  =====  ===========================
+   bcast_in      func   arrival    244.5  555.5  ``u_tile_ne/bcast_in[6]``
+   rst_n         func   arrival    211.7  555.5  ``u_tile_se/rst_n``
+   res_credit    func   arrival    228.5  555.5  ``u_tile_ne/res_credit``
+   res_out       func   leaves     243.0  522.5  ``u_tile_se/res_out[39]``
+   res_out       func   outside    249.8  555.5  ``u_tile_ne/res_out[21]``
+   qry_credit    func   leaves     224.4  522.5  ``u_tile_se/qry_credit``
+   qry_credit    func   outside    157.7  555.5  ``u_tile_sw/qry_credit``
+   scan_in       shift  arrival    574.5  5000   ``u_tile_se/scan_in[2]``
+   scan_out      shift  leaves     401.8  4967   ``u_tile_nw/scan_out[3]``
+   scan_out      shift  outside    428.4  5000   ``u_tile_se/scan_out[1]``
+   ============  =====  =========  =====  =====  ===========================
+
+``tile_id`` is tied and ``scan_en`` and ``scan_mode`` are held in
+functional mode, so they have no arrival there. All 1,056 judged figures
+of the reference run pass.
+
+8 Scan
+======
+
+The block has full scan with 20 chains. Chains 0 to 15 run through the
+tiles, four a tile (``scan_in[4k+3:4k]`` to tile k in the order
+``u_tile_nw``, ``u_tile_sw``, ``u_tile_ne``, ``u_tile_se``), straight
+from the west-edge pins to the tile's pins and back. Chains 16 to 19 hold
+the top's own flops, 16 to 18 on ``clk`` and 19 on ``clk_lite``. No chain
+mixes clocks, and every flop is on a chain except the reset
+synchronizers. The following table gives the scan ports.
+
+.. table:: Scan ports
+
+   ==============  =====  =============================================
+   Port            Width  Use
+   ==============  =====  =============================================
+   scan_en         1      shift enable, also the clock gates' test enable
+   scan_mode       1      test mode, bypasses the reset synchronizers
+   scan_in         20     chain inputs
+   scan_out        20     chain outputs
+   ==============  =====  =============================================
+
+A shift is run with ``scan_mode`` and ``scan_en`` high, ``rst_n`` high,
+and both clock ports carrying the same 100 MHz clock. The block's
+sign-off times shift (both controls high) and functional operation (both
+low). A pattern's capture cycle drops ``scan_en`` with ``scan_mode`` held
+high; it is not timed as a mode of its own, and ``rst_n`` then drives the
+resets directly. The ASAP7 scan flop has only an inverted output, so each
+flop inverts the data that passes it, and the test patterns must account
+for it. In the reference run the tile chains held 807 to 809
+flops and the top's longest chain 2,932 flops, so one load takes about
+2,932 cycles (29.3 us at 100 MHz). ``make check-scan-shift`` flushes every
+chain of both levels in simulation.
+
+9 Tile timing model
+===================
+
+The top is timed with the tile as a cell of its timing model, one Liberty
+file a corner (``icp_tile_slow.lib``, ``_typical``, ``_fast``: SS at
+0.63 V and 100 C, TT, FF). The model holds the following for the
+tile's clock pin ``clk``:
+
+* a setup and a hold constraint from each input pin to the rising edge of
+  ``clk``,
+* a delay and slew table from ``clk`` to each output pin, over loads of
+  1.44 to 92.16 fF,
+* the earliest and latest register clock arrival behind ``clk``
+  (min_clock_tree_path and max_clock_tree_path), which the top's tree
+  balances against,
+* each pin's capacitance and the tile's area.
+
+It does not hold the paths between registers inside the tile, the port
+budgets, or power. In the reference run the tile's SS view gave 132.3 ps
+and 209.6 ps of register arrival behind the clock pin and 13.0 fF on
+``clk``.
+
+Each view is written in a session of its own corner from the tile's final
+database and its final SPEF, which the tile's finish stage extracts with
+OpenROAD and the platform's extraction rules. ASAP7 has one rule set, so
+one SPEF serves every corner. The session reads the tile's flow
+constraints (mode func with the scan controls free) without their
+driving cell, because a driving cell on ``clk`` would be counted into
+every arc.
+
+10 Hand-off views
+=================
+
+``make handoff`` builds every view from the final databases of both
+levels into build/handoff/icp_top/ and build/handoff/icp_tile/, and reads
+them back. The following table lists the views of each level and what
+they serve.
+
+.. table:: Hand-off views
+
+   =====================  ============================================================
+   View                   Use
+   =====================  ============================================================
+   GDS                    routed layout for the chip's stream-out, the tiles merged
+                          into the top
+   LEF                    abstract for chip floorplanning and routing: outline with
+                          the notch, pins, blockages on every layer
+   Liberty SS, TT, FF     timing model of the block for chip-level timing: setup at
+                          SS, hold at SS and FF
+   Verilog                netlist of the routed block, tiles as instances, for
+                          chip netlist assembly, LVS and gate-level simulation
+   SPEF per corner        parasitics of the routed block for a flat chip-level run,
+                          one for each corner (identical on ASAP7)
+   SDC per mode           the block's constraints of modes ``func`` and ``shift``,
+                          port delays resolved against the layout's clock arrivals,
+                          for checking the chip's budgets against the block's
+   =====================  ============================================================
+
+The Liberty, netlist and SPEF views are meant for chip-level timing, in
+which the 20 ps clock skew of section 5 and the port budgets of section 7
+are the block's assumptions. The tile's views are handed over as well,
+for a flat run that reads each tile's netlist and SPEF under its instance.
+
+11 Host sequence
+================
+
+11.1 Load and start
+-------------------
 
 A registration is run by the following steps. Every command is a write to
 ``CTRL``, and each step waits for the event in the third column before the
@@ -143,17 +465,18 @@ A new scan can be loaded against the same map, and a further ``START``
 continues from the pose then in the POSE registers. The map and the scan
 may be loaded in either order.
 
-5.2 Run time
-------------
+11.2 Run time
+-------------
 
 The throughput target is at most 12 ``clk`` cycles per scan point and
 iteration, covering search, drain, solve and compose, with a 2,048-point
 map and scan and ``VISIT_LIMIT`` 32. One iteration on 2,048 points then
-takes at most 24,576 cycles (27.3 us) as a target. A smaller visit limit
-shortens the search and a larger one lengthens it.
+takes at most 24,576 cycles (27.3 us). The bench's workload run measured
+11.04 cycles. A smaller visit limit shortens the search and a larger one
+lengthens it.
 
-6 Map order
-===========
+12 Map order
+============
 
 The host must stream the map as an implicit kd-tree in level order, with
 beat k carrying node k. The ordering rule is given in section 4 of the
@@ -170,8 +493,8 @@ Coordinates are signed 16-bit integers in units of 4 mm, so the map and the
 scan span about 131 m from the origin on each axis. A scan point that the
 pose moves outside this range is skipped for that iteration.
 
-7 Interrupt
-===========
+13 Interrupt
+============
 
 ``irq`` is active high and level sensitive. It is high while any sticky
 bit of ``STATUS`` (``DONE``, ``LOAD_DONE``, ``LOAD_ERR``, ``DEGENERATE``,
@@ -179,82 +502,3 @@ bit of ``STATUS`` (``DONE``, ``LOAD_DONE``, ``LOAD_ERR``, ``DEGENERATE``,
 follows the condition by one ``clk_lite`` cycle. The host clears it by
 writing 1 to the sticky bits. An event in the same cycle as the clearing
 write wins, so the bit and ``irq`` stay set and no event is lost.
-
-8 Scan
-======
-
-The block has full scan with 20 chains. Each tile has four chains and the
-top four of its own, three on ``clk`` and one on ``clk_lite``. No chain
-mixes clocks.
-
-.. table:: Scan ports
-
-   ==============  =====  =============================================
-   Port            Width  Use
-   ==============  =====  =============================================
-   scan_en         1      shift enable, also the clock gates' test enable
-   scan_mode       1      test mode, bypasses the reset synchronizers
-   scan_in         20     chain inputs
-   scan_out        20     chain outputs
-   ==============  =====  =============================================
-
-Shift runs at 100 MHz on both clock ports. The ASAP7 scan flop has only an
-inverted output, so the chains invert between flops, and the test patterns
-must account for it. Every flop is on a chain except the reset
-synchronizers.
-
-9 Floorplan and power
-=====================
-
-The block's outline is a rectangle with a notch in the middle of its east
-edge. The notch holds the safety island's lockstep core, which the chip
-places there. The following table gives the physical facts that the
-integrator needs, as targets of the first floorplan.
-
-.. table:: Physical targets
-
-   ======================  ====================================================
-   Item                    Target
-   ======================  ====================================================
-   Outline                 about 435 x 198 um (2.2:1), resized after the first
-                           synthesis
-   Notch                   x 348 to 435, y 79.2 to 118.8 um, a hard blockage on
-                           every layer, no pins on its edges
-   Pins                    all on the west edge, on M6, within the spine's
-                           span for the clocks
-   Signal routing          M1 to M7 (tiles M1 to M5)
-   Power                   mesh on M8 and M9, fed from a bump grid of at most
-                           40 um pitch, each bump a source on the M9 straps
-   Static IR drop          at most 2.5% per rail inside the block (0.5% tile,
-                           2.0% top)
-   SRAM power (estimate)   4 mW per 256x64 bank (32), 6 mW per 256x128 RAM (4)
-   ======================  ====================================================
-
-M8 and M9 over the block carry its power mesh, so no chip signal is routed
-over it. The drop from the chip's supply to the bumps is outside the
-block's 2.5%. The SRAM power
-figures are estimates, because the SRAM views are abstract, and so is any
-IR figure that rests on them.
-
-10 Hand-off views
-=================
-
-``make`` builds every view from a clean checkout with the installed tools.
-The following table lists the views.
-
-.. table:: Hand-off views
-
-   ==========  ============================================================
-   View        Contents
-   ==========  ============================================================
-   GDS         routed layout of ``icp_top`` with the four tiles merged
-   LEF         abstract: outline with the notch, pins, blockages
-   Liberty     timing model at the slow, typical and fast corners
-   Netlist     Verilog netlist of the routed block, tiles as instances
-   SPEF        parasitics extracted from the routed block
-   SDC         constraints of modes ``func`` and ``shift``
-   ==========  ============================================================
-
-The netlist, SPEF and Liberty views are meant for chip-level timing, in
-which the 20 ps clock skew and the port budgets of section 4 are the
-block's assumptions.

@@ -32,7 +32,7 @@ accumulates the pairs, solves the rigid update and holds the registers.
    Scan shift                    100 MHz
    Size as placed                about 117,000 cells and 36 SRAM macros
    Tile                          about 25,000 cells, 8 banks of 256x64
-   Top                           about 17,000 cells, 4 RAMs of 256x128
+   Top                           about 50,000 cells, 4 RAMs of 256x128
    Throughput                    at most 12 cycles per correspondence
    Static IR drop                2.5% per rail, 0.5% tile and 2.0% top
    SLVT share                    at most 25% of cells at each level
@@ -66,6 +66,35 @@ the result buses to the solver.
    reset_sync          reset synchronizer and its timed output flop
    clock_gate          integrated clock gate with test enable
    ==================  =========================================================
+
+The top's size was first planned at about 17,000 cells. The first
+synthesis of the full RTL gave 50,370, most of them in the solver and the
+accumulator's 64-bit sums, so the plan now counts about 50,000. The table
+gives the synthesized netlist of the top by unit (cells before placement,
+scan RAMs included), with no flop merged into a ROM read port (section 8.1).
+
+.. table:: Top size by unit at synthesis
+
+   ==================  ==========  ============
+   Unit                Cells       Area (um2)
+   ==================  ==========  ============
+   solver              21,400      2,735
+   accumulate          9,110       1,200
+   pose_transform      7,095       898
+   result_merge        4,736       1,050
+   scan_store          2,284       5,760
+   regfile             2,201       267
+   query_issue         1,297       168
+   result_station      4 x 176     4 x 29
+   bcast_station       2 x 164     2 x 27
+   icp_control         345         42
+   stream_in           266         37
+   icp_top (own)       19          3
+   Total               49,785      12,322
+   ==================  ==========  ============
+
+The scan store's area is mostly its four RAMs (estimate, from the abstract
+SRAM models).
 
 2.2 Tile
 --------
@@ -205,8 +234,8 @@ included and fill excluded, over the area of the placement rows.
 --------
 
 The eight banks stand in one row along the tile's north edge as four
-facing pairs (left bank MY, right bank R0). An 8 um pin channel inside each
-pair leads south into a walker band of about 33 um. The walkers sit around
+facing pairs (left bank MY, right bank R0). An 11.4 um pin channel inside
+each pair leads south into a walker band of about 34 um. The walkers sit around
 the tile's middle and each half of the bank row has its own read-data
 multiplexer, so that one 48-bit bus per walker crosses the middle. Each
 SRAM input needs room for about five hold buffers in its pin channel.
@@ -236,34 +265,40 @@ them block M1 to M4.
 -------------------------
 
 The RTL is frozen at commit 62bf309, the last change to rtl/ (the
-register file reads one sum at a time, design review R25). The tile's RTL
-last changed at commit 301b3b8, and the placed tile reaches 52.4%
-utilization on that netlist, 4,058 um2 of cells and taps over 7,742 um2
-of rows, so the tile outline below is the one that gives 52%. The die
-follows from the tile, the 11.7 um channel between the pairs and the
-62.2 um west strip. Later RTL changes need a reason from a report, a
-review or a failing test. One such change followed: the solver returns the
-pose one word a cycle and keeps its own copy of it (design review R26,
-from the top's global routing report); the outline is unchanged.
+register file reads one sum at a time, design review R25). One later change
+followed: the solver returns the pose one word a cycle and keeps its own
+copy of it (design review R26, from the top's global routing report).
+
+The tile's outline is drawn from the die. Its area follows from the
+netlist at 52% utilization (about 14,200 um2), and its width is the one
+that puts the die at 2.2:1 with the west strip, the channel and the spine
+a fifth of the die's height. With the die width 76.2 + 2w and the height
+2.5h + 5.4 (um), and wh the tile's area A, the width solves
+2w^2 + 64.3w - 5.5A = 0. The extra width over the first outline goes to
+the four pin channels between facing banks (11.4 um, from 8 um), whose rows
+hold the banks' repair and hold buffers. The walker band is 34.1 um tall.
+The outline is rounded up to whole row pairs, so the die comes out at
+2.18:1.
 
 .. table:: Outline at RTL freeze
 
    =======================  ==================================================
    Item                     Frozen
    =======================  ==================================================
-   Tile                     168.048 x 84.240 um (14,156 um2)
-   Die                      412.128 x 216.000 um (89,020 um2, 1.91:1)
-   Notch                    x 329.724 to 412.128, y 86.4 to 129.6
-   Spine                    y 86.4 to 129.6
-   u_tile_nw                R0 at (62.208, 129.6)
+   Tile                     181.440 x 78.300 um (14,207 um2)
+   Die                      438.912 x 200.880 um (88,170 um2, 2.18:1)
+   Notch                    x 351.108 to 438.912, y 80.46 to 120.42
+   Spine                    y 80.46 to 120.42
+   u_tile_nw                R0 at (62.208, 120.42)
    u_tile_sw                MX at (62.208, 2.16)
-   u_tile_ne                R0 at (241.920, 129.6)
-   u_tile_se                MX at (241.920, 2.16)
+   u_tile_ne                R0 at (255.312, 120.42)
+   u_tile_se                MX at (255.312, 2.16)
+   Channel, west to east    11.664 um
    =======================  ==================================================
 
-The aspect ratio is 1.91:1 against the planned 2.2:1, because the
-three-walker tile came out taller than the first cut. A tile of about
-190 x 75 um at the same area would give 2.2:1.
+The first routed outline (tile 168.048 x 84.240 um, die 412.128 x
+216.000 um) came out at 1.91:1, because the three-walker tile was taller
+than the first cut. It was replaced by the one above.
 
 6 Power
 =======
@@ -301,3 +336,16 @@ through every chain, a four-state reset simulation, flat timing of both
 levels with extracted parasitics, the bus plan's register count, the
 floorplan and scan rules, and the targets that the command does not
 measure.
+
+8.1 Synthesis for the proof against the RTL
+-------------------------------------------
+
+Synthesis of the top keeps every RTL register. Yosys would merge the
+solver's program counter into the microprogram ROM as its address flop and
+rebuild the read port with 60 flops on the ROM word, and none of those has
+a partner in the RTL. Both synthesis passes therefore run with ``-nordff``.
+The netlist is 585 cells smaller with it, and the proof matches all 9,000
+registers. The four-state reset simulation runs on the RTL as elaborated by
+Yosys, because Icarus does not compile the RTL's array parameters and
+variable indices on the outer dimension of packed arrays.
+

@@ -35,6 +35,9 @@ TILE_CHAINS = 4
 TOP_SCAN_PORTS = 20
 TOP_PIN_LAYER = "M6"
 CHANNEL_LIMIT_UM = 12.0
+DIE_ASPECT = (2.15, 2.25)
+NOTCH_SHARE = 0.2
+NOTCH_SHARE_TOLERANCE = 0.005
 MIN_HALO_UM = 1.0
 
 SIGNAL_TOP_LAYER = {"icp_tile": "M5", "icp_top": "M7"}
@@ -345,6 +348,35 @@ def check_top_orientation():
          "%d tiles%s" % (len(tiles), "; wrong: " + ", ".join(wrong) if wrong else ", R0 north, MX south"))
 
 
+def check_outline():
+    die = block.getDieArea()
+    width, height = um(die.dx()), um(die.dy())
+    aspect = width / height
+    rule("die aspect", DIE_ASPECT[0] <= aspect <= DIE_ASPECT[1],
+         "%.3f x %.3f um, %.3f:1 (limits %.2f to %.2f)"
+         % (width, height, aspect, DIE_ASPECT[0], DIE_ASPECT[1]))
+
+    # The notch is the hard blockage that meets the middle of the east edge
+    notches = [blockage.getBBox() for blockage in block.getBlockages()
+               if not blockage.isSoft() and blockage.getBBox().xMax() >= die.xMax()
+               and blockage.getBBox().yMin() > die.yMin()
+               and blockage.getBBox().yMax() < die.yMax()]
+    if len(notches) != 1:
+        rule("notch", False, "%d hard blockages on the east edge, 1 expected" % len(notches))
+        return
+    notch = notches[0]
+    depth = um(notch.xMax() - notch.xMin()) / width
+    tall = um(notch.yMax() - notch.yMin()) / height
+    centre = um(notch.yMin() + notch.yMax() - die.yMin() - die.yMax()) / 2
+    low = NOTCH_SHARE - NOTCH_SHARE_TOLERANCE
+    high = NOTCH_SHARE + NOTCH_SHARE_TOLERANCE
+    rule("notch", low <= depth <= high and low <= tall <= high and abs(centre) <= 1.0,
+         "%.3f x %.3f um, %.3f of the width and %.3f of the height, centre %+.2f um "
+         "off the middle (limits %.3f to %.3f, 1 um)"
+         % (um(notch.xMax() - notch.xMin()), um(notch.yMax() - notch.yMin()), depth, tall,
+            centre, low, high))
+
+
 def check_channels():
     tiles = {inst.getName(): inst.getBBox() for inst in macros("icp_tile")}
     if len(tiles) != 4:
@@ -632,6 +664,7 @@ def main():
         check_tile_pins()
         check_tile_orientation()
     else:
+        check_outline()
         check_keepout(settings)
         check_top_pins()
         check_top_orientation()

@@ -112,8 +112,8 @@ TOP_FINAL_TARGET ?= top-gds
 SIGNOFF_STEPS := tile-handoff signoff-run-icp_tile \
                  $(TOP_FINAL_TARGET) signoff-run-icp_top \
                  check-rules-icp_tile check-rules-icp_top \
-                 check-bus-latency check-xprop check-xprop-elaborated check-scan-shift \
-                 check-flat-timing check-clocks check-slvt
+                 check-bus-latency check-xprop-elaborated check-scan-shift \
+                 check-flat-timing check-clocks check-slvt check-port-budgets bus-report
 
 .PHONY: signoff
 

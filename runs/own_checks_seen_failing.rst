@@ -108,3 +108,131 @@ timing failed on the dirty route's slack, and the clock and SLVT checks
 passed (runs/top_first_signoff.rst); no run of flat timing has passed at
 the top yet. A failure to parse a report line and a session time-out
 were not provoked.
+
+7 Tile port budgets and the bus report
+======================================
+
+``make check-port-budgets`` was developed on the reference run's routed
+top (the previous outline, dirty route): its final netlist, sign-off's SS
+SPEF and the tile's slow view. There it judged 1,056 figures in two sta
+sessions of about 2.5 minutes and passed. Its bad inputs were a tightened
+budget, a tile SDC with a command that the budget reader does not know,
+and a missing file.
+
+A copy of the tile SDC with ``outside_share`` cut from 0.5 to 0.2 (a
+222.2 ps budget in place of 555.5 ps) failed on 32 pins::
+
+   problem: func: u_tile_nw/res_out[40] outside 227.8 ps over its limit 222.2 ps
+   problem: func: u_tile_se/bcast_in[0] arrival 225.2 ps over its limit 222.2 ps
+   PORT BUDGETS FAIL: 32 problems
+
+The following table gives the worst figure of each failing group on
+``u_tile_ne``, before and after the cut.
+
+.. table:: Budget cut, u_tile_ne, func, SS
+
+   ==========  =======  =====  ===========  ===========
+   Pins        Figure   ps     Margin, 0.5  Margin, 0.2
+   ==========  =======  =====  ===========  ===========
+   bcast_in    arrival  244.5  311.0        -22.3
+   res_credit  arrival  228.5  327.0        -6.3
+   res_out     outside  249.8  305.7        -27.6
+   ==========  =======  =====  ===========  ===========
+
+A tile SDC with ``set_max_transition 320 [current_design]`` appended
+stopped both sessions before the design was read::
+
+   problem: func: Error: check_port_budgets.tcl, 95 invalid command name "current_design"
+   problem: func: the session did not reach its end
+
+A missing SPEF ended ``PORT BUDGETS FAIL: missing input`` before any
+session started.
+
+The first version held ``scan_en`` at 1 in mode shift, as the top's shift
+constraints do. It failed on all 32 tile scan pins (``has no arrival``,
+``reaches no timed register``): the port delays count from a register
+behind a clock gate, and OpenSTA passes no clock edge through a gate whose
+test enable is held at 1. The check now leaves ``scan_en`` free in shift,
+as flat timing does.
+
+``make bus-report`` is a report, not a check, but it stops on what it
+cannot read. Given a missing database it ended ``bus_report: FAIL: no
+database``, and given the tile's database, which holds no tile instance,
+``bus_report: FAIL: the database does not hold four instances of
+icp_tile``; both exited with 1.
+
+Not run: either script on the final run of the current outline, which was
+not made yet. A session time-out was not provoked.
+
+8 Hand-off views
+================
+
+``make handoff`` builds the hand-off views of both levels in
+``build/handoff`` and reads each back. It was run on the reference copies
+of the previous finished databases (the top there is an older outline
+with a dirty route), with the make variables ``HANDOFF_TILE``,
+``HANDOFF_TOP``, ``HANDOFF_DIR`` and the two ``HANDOFF_*_REPORT`` pointed
+at them. On those inputs the LEF check, the tile's Liberty check and the
+timing check of both levels passed. The sign-off slack came back exactly
+at every mode and corner of both levels, for example::
+
+   timing: func   slow     setup     -50.378      -50.378   -0.000 ok
+   timing: func   fast     hold       -5.067       -5.067   -0.000 ok
+   timing: shift  fast     setup     761.078      761.078   +0.000 ok
+   TIMING PASS: icp_top
+
+Each check then read a bad input and failed, as the table below lists.
+
+===================  ===========================================  ==============================================
+Check                Bad input                                    Result
+===================  ===========================================  ==============================================
+check_lef.py         top LEF without the notch on V3              ``LEF FAIL: icp_top: 2 problems``
+check_lef.py         top LEF with ``irq`` moved to the east edge  ``LEF FAIL: icp_top: 3 problems``
+check_lef.py         top LEF cut off after 2 MB                   ``unparsed in port: VIA``, could not be read
+check_lef.py         LEF file missing                             ``LEF FAIL: icp_top: could not be read``
+check_liberty.py     tile's slow view copied as its fast view     ``LIBERTY FAIL: icp_tile: fast (458 problems)``
+check_timing.py      tile SPEF without net ``u_xbar/_1343_``      ``TIMING FAIL: icp_tile: 3 problems``
+check_timing.py      one top SDC a mode, from all three corners   func FF setup 1.437 ps off sign-off, FAIL
+clock_gate_liberty   a Liberty file with no ICG cell              0 conditions, expected 10, exit 1
+===================  ===========================================  ==============================================
+
+The slow view read as the fast one is the fault that one session for
+several corners gives. The check saw it both in the library's voltage and
+in every arc::
+
+   liberty: fast     clock_to_output   178 arcs, largest difference +185.148 ps at scan_out[3] clk clock_to_output rise
+   problem: fast: icp_tile_fast.lib is at 0.63 V, the fast corner at 0.77 V
+
+The SPEF without one net on the tile's worst setup path moved that slack
+by 1.6 ps and left a loaded driver without parasitics::
+
+   timing: func   slow     setup      21.567       19.981   +1.586 FAIL
+   problem: func slow: unannotated_loaded u_xbar\/_3796_/Y
+
+The three-corner SDC was the first design of the SDC writer, not a
+prepared fault. With all corners in one session the helper took one
+reference register a clock for all corners, and sign-off takes the one
+nearest the mean at each corner. The top's reset bound counts from that
+register, so its slack moved with the register's latency. The writer now
+runs once a mode and corner:
+
+======================  ===============  =====================
+Top, func mode          One SDC a mode   One a mode and corner
+======================  ===============  =====================
+SS setup, ps            -50.378          -50.378
+TT setup, ps            197.642          197.046
+FF setup, ps            242.845          241.408
+Sign-off FF setup, ps   241.408          241.408
+======================  ===============  =====================
+
+On its first run the top's Liberty check failed on faults of its own: an
+input on ``clk`` that reaches a register on ``clk_lite`` read one period
+long, and ``set_max_delay`` paths from ``rst_n`` were left out although
+the view makes setup arcs of them. Both were corrected in the check. A
+second run crashed (signal 11, which the check reported as a failure)
+because the path ends of one search were read after the next search had
+freed them.
+
+Not provoked: a session time-out, and a sign-off report for another
+database than the one handed off (the timing check compares the report's
+digest of ``final.odb`` and of the tile's views with the files read).

@@ -37,3 +37,10 @@ uncertainty_ns = [0.008, 0.033]
 [[timing.clock]]
 name           = "*"
 uncertainty_ns = [0.008, 0.033]
+
+# Outline at RTL freeze: 52% utilization gives about 14,160 um2, which any
+# reshape toward the die's 2.2:1 keeps
+[[goal]]
+figure = "die_area_um2"
+min    = 13750
+max    = 14600

@@ -3,8 +3,9 @@
 kind = "block"
 kit  = "asap7"
 
-# Planned size of the top's own logic: twice the estimate of 17,000 cells
-cells = 34000
+# Planned size of the top's own logic: twice the estimate of about 50,000
+# cells, corrected at first synthesis from 17,000 (solver about 20,000)
+cells = 100000
 
 # Share of the 2.5% static drop budget; each tile holds the other 0.5%
 [limits]
@@ -69,3 +70,11 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_cycles_per_correspondence"
 max    = 12.0
+
+# Outline at RTL freeze: four tiles at 52% utilization, the spine a fifth
+# of the height, the west strip and one channel, about 2.2:1 (88,000 to
+# 89,000 um2 of bounding box, notch included)
+[[goal]]
+figure = "die_area_um2"
+min    = 86300
+max    = 91700

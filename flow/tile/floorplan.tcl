@@ -18,7 +18,6 @@ set row_height     0.27
 set site_width     0.054
 set bank_width     16.72
 set bank_height    42.0
-set pin_channel    8.0
 set halo_x         1.0
 set halo_y         1.08
 set pin_strip      1.08
@@ -81,20 +80,50 @@ proc keepout_width {width} {
   return $covered
 }
 
-# The bank row sets the width. The walker band below it takes the height
-# that brings the rows to the target utilization, so the logic and the
-# horizontal tracks across the middle grow together.
+# The tile's shape sets the die's. The top stacks two tiles in x beside
+# a 62 um west strip and a channel of at most 12 um, with 2.16 um edge
+# margins, and two in y around a spine a fifth of the die's height:
+#   die width  = 76.2 + 2 w
+#   die height = 1.25 (2 h + 4.32) = 2.5 h + 5.4
+# The tile's area A = w h does not depend on its shape: rows hold the
+# target, and the bank keep-outs are the same at any width. The width
+# that puts the die at the specification's 2.2:1 is the root of
+#   2 w^2 + (76.2 - 2.2 * 5.4) w - 2.2 * 2.5 A = 0
+# (Physical design, Outline). The banks keep their pairs, and the wider
+# pin channels between facing banks take the extra width: their rows hold
+# the banks' repair and hold buffers beside the pins.
+set die_aspect     2.2
+set top_strip_x    [expr {62.0 + 12.0 + 2 * 2.16}]
+set top_spine_y    [expr {1.25 * 2 * 2.16}]
+set keepout_height [expr {$bank_height + $halo_y}]
+# Keep-out of the bank row: eight banks, a halo on each channel side and
+# at both ends (halos of back-to-back banks lie on the neighbour)
+set bank_keepout   [expr {(8 * $bank_width + 10 * $halo_x) * $keepout_height}]
+set tile_area      [expr {$row_target + $bank_keepout + 0.0}]
+# The pin strip adds to the height: A covers the core only, so the first
+# solution is refined once with the strip's area.
+foreach pass {1 2} {
+  set b [expr {$top_strip_x - $die_aspect * $top_spine_y}]
+  set width_goal [expr {(-$b + sqrt($b * $b + 4 * 2 * $die_aspect * 2.5 * $tile_area)) / 4.0}]
+  set tile_area [expr {$row_target + $bank_keepout + $width_goal * $pin_strip}]
+}
+set pin_channel [expr {($width_goal - 2 * $halo_x) / 4.0 - 2 * $bank_width}]
+if {$pin_channel < 8.0} {
+  error [format "floorplan: pin channel %.2f um under 8 um for a %.1f um tile" $pin_channel $width_goal]
+}
+
+# The walker band below the bank row takes the height that brings the
+# rows to the target utilization.
 set tile_width [expr {ceil((4 * (2 * $bank_width + $pin_channel) + 2 * $halo_x) / $width_step) \
   * $width_step}]
-set keepout_height [expr {$bank_height + $halo_y}]
 set core_height [expr {($row_target + [keepout_width $tile_width] * $keepout_height) / $tile_width}]
 set tile_height [expr {ceil(($core_height + $pin_strip) / $height_step) * $height_step}]
 set core_height [expr {$tile_height - $pin_strip}]
 set band_height [expr {$core_height - $keepout_height}]
 
 puts [format "floorplan: cells %.1f um2, placed estimate %.1f um2" $cell_area $placed_area]
-puts [format "floorplan: tile %.3f x %.3f um, walker band %.2f um" \
-  $tile_width $tile_height $band_height]
+puts [format "floorplan: tile %.3f x %.3f um, walker band %.2f um, pin channels %.2f um" \
+  $tile_width $tile_height $band_height $pin_channel]
 
 # The strip below the core holds the pins, clear of the supply straps
 initialize_floorplan -site $site_name \

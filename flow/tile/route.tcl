@@ -37,8 +37,11 @@ foreach inst [$block getInsts] {
 # Global routing and repair on its parasitics
 # ---------------------------------------------------------------------------
 
-# A quarter of each layer's tracks is held back for pin access and vias
-set_global_routing_layer_adjustment $signal_layers 0.25
+# Part of each layer's tracks is held back for pin access and vias. On
+# the 2.18:1 outline's thinner walker band, a quarter held back left the
+# global route overflowing after 50 extra iterations; with 15% it ended
+# at 0 after six.
+set_global_routing_layer_adjustment $signal_layers 0.15
 global_route -verbose
 
 estimate_parasitics -global_routing

@@ -105,8 +105,11 @@ if {[llength $ram_clock_pins] != 4} {
 }
 
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# Leaf clusters stay within 30 um. On the first routed top, a solver leaf
+# of 12 registers spread over 84 um of the spine, and its clock reached
+# them with 87 ps of slew at TT against the 60 ps limit.
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -sink_clustering_max_diameter 30 -repair_clock_nets
 
 # Each scan RAM joins the nearest leaf net that clocks ungated registers
 # on clk, found below the clk port through buffers only

@@ -47,7 +47,12 @@ if {$route_violations > 0} {
 }
 
 set changed_nets 0
-if {$route_violations == 0 && ($setup_before < $setup_margin || $hold_before < $hold_margin)} {
+# Slew and load limits count as well: the first routed top broke them on
+# 88 pins at the result merge and one in the pose transform
+set electrical_before [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "eco: $electrical_before slew and load violations"
+if {$route_violations == 0 && ($setup_before < $setup_margin || $hold_before < $hold_margin
+                               || $electrical_before > 0)} {
   # Each instance's master, place and pin connections before repair
   proc instance_state {inst} {
     set nets {}
@@ -63,6 +68,9 @@ if {$route_violations == 0 && ($setup_before < $setup_margin || $hold_before < $
   }
 
   global_route -start_incremental
+  if {$electrical_before > 0} {
+    repair_design
+  }
   repair_timing -hold -hold_margin $hold_margin
   repair_timing -setup -setup_margin $setup_margin -max_passes 5
 

@@ -149,10 +149,14 @@ foreach name $rams index [lsearch -all $rams *] {
 # The spine from the west tiles to the notch is cut into three fences in
 # data-flow order, each as long as its share of the cell area, so that cells
 # fill the spine evenly and no span of it is left empty. The west fence
-# covers the west tiles' pins and the east fence the neck beside the notch.
+# covers the west tiles' broadcast pins and the east fence the neck beside
+# the notch. The west result stations belong to the middle fence, which
+# spans their tiles' result pins (x 109 to 152 um): in the west fence they
+# stood up to 90 um from them, and their 172 wires crossed the merge twice
+# (design review R29).
 set spine_fences {
-  west   {u_query_issue u_bcast_west u_result_nw u_result_sw}
-  middle {u_result_merge u_accumulate}
+  west   {u_query_issue u_bcast_west}
+  middle {u_result_nw u_result_sw u_result_merge u_accumulate}
   east   {u_solver u_bcast_east u_result_ne u_result_se}
 }
 

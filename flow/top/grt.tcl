@@ -113,8 +113,9 @@ repair_timing -setup -setup_margin 15 -max_passes 10
 
 # Repair cells are legalized, and the nets are routed again from the
 # start, so that the router's final table judges the result: an
-# incremental route prints none, and one ended with congestion here
-detailed_placement
+# incremental route prints none, and one ended with congestion here.
+# Wire buffers over a tile need the wider search of placement.
+detailed_placement -max_displacement {1000 200}
 check_placement -verbose
 set overflow [run_global_route $congestion_report]
 set edges [report_overflow $congestion_report]

@@ -94,14 +94,19 @@ repair_design -buffer_gain 4.0
 repair_tie_fanout -separation 2 [join $tie_low /]
 repair_tie_fanout -separation 2 [join $tie_high /]
 
-detailed_placement
+# A wire buffer can land on a route's bend over a tile, up to 40 um from
+# the nearest row, beyond the legalizer's default search of 27 um (one
+# solver buffer failed so, DPL-0036, on the first placement of the
+# 2.18:1 outline)
+set legal_reach {1000 200}
+detailed_placement -max_displacement $legal_reach
 
 # Setup repair against placement parasitics. The solver's carry chains,
 # which ABC maps as ripples, lose about 200 ps to wire and fanout here, and
 # sizing, threshold swaps and buffering recover nearly all of it.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 10
-detailed_placement
+detailed_placement -max_displacement $legal_reach
 optimize_mirroring
 check_placement -verbose
 

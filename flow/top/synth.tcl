@@ -77,7 +77,10 @@ set units {
   stream_in scan_store pose_transform query_issue bcast_station
   result_station result_merge accumulate solver icp_control regfile
 }
-synth -top icp_top -run :fine
+# No flop is merged into a memory read port. An address flop merged into
+# a ROM comes back as flops on its data (the solver's microprogram word),
+# which match no RTL register in the proof against the RTL.
+synth -top icp_top -nordff -run :fine
 foreach module [tee -q -s result.string select -list-mod *] {
   if {[lindex [split $module \$] 0] in $units} {
     setattr -mod -set keep_hierarchy 1 $module
@@ -86,7 +89,7 @@ foreach module [tee -q -s result.string select -list-mod *] {
 
 # Carry chains as Kogge-Stone prefix trees, with no full-adder map, since
 # the ASAP7 adder cells are slow at this clock. Multipliers use Booth.
-synth -top icp_top -flatten -booth -noabc -extra-map +/choices/kogge-stone.v \
+synth -top icp_top -flatten -booth -nordff -noabc -extra-map +/choices/kogge-stone.v \
   -run coarse:check
 opt -purge
 

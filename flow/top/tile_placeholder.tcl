@@ -6,8 +6,8 @@
 #   tclsh flow/top/tile_placeholder.tcl OUTPUT.lef [WIDTH HEIGHT]
 
 lassign $argv output width height
-if {$width eq ""} { set width 179.0 }
-if {$height eq ""} { set height 77.0 }
+if {$width eq ""} { set width 181.44 }
+if {$height eq ""} { set height 78.3 }
 
 # pin order along the south edge, west end first
 set pins {}
