@@ -317,15 +317,48 @@ check-bus-latency``, and on the final netlists of the release by ``make
 check-bus-latency-final`` (netlists in ``BUS_LATENCY_NETLISTS``, by default
 build/icp_top/final.v and build/icp_tile/final.v).
 
-On the final netlists the check finds registers by their RTL names, which
-synthesis changes. On the reference run's netlists all 18 paths failed
-with no register found: the top's names are joined by ``/`` and some
-registers take the name of the port that they drive
-(``u_bcast_west.word_q[5]`` is ``u_bcast_west/bcast_out[5]_reg``), the
-merge FIFO entries are one array (``u_result_merge/entry_q``), and the
-tile's result word register is named after its port (``res_out[k]_reg``
-for ``u_result_queue.out_word``). Until the check maps those names, the
-register count of record is the one on the RTL.
+Synthesis renames registers, so on the final netlists the check names no
+register and follows each route from the tile pin of its bit, whose name
+and bit order the netlist keeps. A register may take the name of the port
+that it drives (``u_bcast_west.word_q[5]`` is
+``u_bcast_west/bcast_out[5]_reg``), the merge FIFO entries become one
+array (``u_result_merge/entry_q``), and in the flattened tile a register
+may carry the name of a module that it feeds (the ingress payload is
+``g_bank[0].u_bank.write_point[k]_reg``). On the top a register is known
+by its unit, the part of its instance name before the first ``/``, which
+holds because every unit of the top keeps its boundary in synthesis.
+Inside the tile a route ends at the register that the pin loads or that
+drives it, or at a bank macro pin, whose name is the same as in the RTL.
+Scan flops are followed through their D pins only, since SI and SE act in
+shift mode. The following table gives the units that a route passes, from
+the tile pin outward.
+
+.. table:: Units of each path on the netlists
+
+   ==========  ======================  ===========================  ================================
+   Path        Tile pin                Top units from the pin       Tile end
+   ==========  ======================  ===========================  ================================
+   Broadcast   ``bcast_in`` (64 bits)  station, ``u_query_issue``   register loaded from the pin
+   Result      ``res_out`` (84 bits)   station, ``u_result_merge``  register driving the pin
+   qry_credit  ``qry_credit``          station, ``u_query_issue``   register driving the pin
+   res_credit  ``res_credit``          station, ``u_result_merge``  register loaded from the pin
+   rst_n       ``rst_n``               station, ``u_control``       register loaded from the pin
+   Map write   ``bcast_in`` (60 bits)  station, ``u_query_issue``,  bank pins as in the RTL, through
+                                       ``u_stream_in``              the register loaded from the pin
+   ==========  ======================  ===========================  ================================
+
+A route starts or ends at the nearest registers of the last unit, and its
+cycle count is the number of registers after its start, as on the RTL.
+The check fails a path when a route passes other units than the table's,
+when a station's data cone holds more than one register of the route (the
+mark of a bypassed start register), when a tile output pin is driven by
+more than one register, when a reserved ``bcast_in`` pin loads a tile
+register, when a pin is missing or tied, when a route is not traced
+within three registers past the bound, or when a cell has no Liberty view.
+On the reference run's netlists all 18 paths pass at the planned counts
+(broadcast 256 routes, result 679 per tile, credits 4, rst_n 1, map write
+1,984). The register count of record for a release is the one on its
+final netlists, and the count on the RTL stands only until they exist.
 
 5.2 Registers
 -------------

@@ -46,7 +46,8 @@ bus-report:
 # The bus plan's register count, read from the final netlists of both
 # levels in place of the RTL
 BUS_LATENCY_NETLISTS ?= build/icp_top/final.v build/icp_tile/final.v
+BUS_LATENCY_BUILD    ?= build/checks/bus_latency_final
 
 check-bus-latency-final:
 	$(PYTHON) flow/check_bus_latency.py --netlist $(BUS_LATENCY_NETLISTS) \
-	  --build build/checks/bus_latency_final
+	  --build $(BUS_LATENCY_BUILD)

@@ -172,9 +172,11 @@ not made yet. A session time-out was not provoked.
 of the previous finished databases (the top there is an older outline
 with a dirty route), with the make variables ``HANDOFF_TILE``,
 ``HANDOFF_TOP``, ``HANDOFF_DIR`` and the two ``HANDOFF_*_REPORT`` pointed
-at them. On those inputs the LEF check, the tile's Liberty check and the
-timing check of both levels passed. The sign-off slack came back exactly
-at every mode and corner of both levels, for example::
+at them. On those inputs every check of both levels passed, the top's
+Liberty check in a separate run with the same arguments after the
+corrections below. Every Liberty arc of both levels agreed with the
+routed block within 0.001 ps, and the sign-off slack came back exactly at
+every mode and corner of both levels, for example::
 
    timing: func   slow     setup     -50.378      -50.378   -0.000 ok
    timing: func   fast     hold       -5.067       -5.067   -0.000 ok
@@ -210,7 +212,7 @@ by 1.6 ps and left a loaded driver without parasitics::
    problem: func slow: unannotated_loaded u_xbar\/_3796_/Y
 
 The three-corner SDC was the first design of the SDC writer, not a
-prepared fault. With all corners in one session the helper took one
+prepared fault. With all corners in one session the SDC helper took one
 reference register a clock for all corners, and sign-off takes the one
 nearest the mean at each corner. The top's reset bound counts from that
 register, so its slack moved with the register's latency. The writer now
@@ -236,3 +238,77 @@ freed them.
 Not provoked: a session time-out, and a sign-off report for another
 database than the one handed off (the timing check compares the report's
 digest of ``final.odb`` and of the tile's views with the files read).
+
+9 Register count on the netlists
+================================
+
+``make check-bus-latency-final`` now follows every route from its tile
+pin (bus plan, section 5.1). It was run on the reference run's final
+netlists of both levels (previous outline, dirty route), with
+``BUS_LATENCY_NETLISTS`` and ``BUS_LATENCY_BUILD`` pointed at them and at
+a scratch folder. All 18 paths passed at the planned counts, and the run
+took about 40 seconds. Before the change the same run failed all 18
+paths with ``no register named``.
+
+Two copies of the top's netlist were then made, each with one register
+replaced by an inverter from its D net to its QN net, which bypasses it,
+and the script was run directly on each with the tile's netlist. With the
+west station's ``u_bcast_west/bcast_out[5]_reg`` bypassed, the
+check failed the broadcast and the map write::
+
+   broadcast           256    1    2     2      3  FAIL
+   map write          1984    3    4     4      5  FAIL
+     broadcast: bit nw 5: route passes u_query_issue, not u_bcast_west > u_query_issue
+   bus_latency: FAIL (2 of 18 paths failed)
+
+With the issue register ``u_query_issue/bcast[5]_reg`` bypassed instead,
+the broadcast still counted 2 cycles, because the station then reaches the
+issue unit's control registers in one step. The station rule caught it::
+
+   broadcast           348    2    2     2      3  FAIL
+     broadcast: bit nw 5: station u_bcast_west/bcast_out[5]_reg has 24 registers of the route ahead of it, not 1
+   bus_latency: FAIL (2 of 18 paths failed)
+
+Both runs exited with 1. The following table gives the broadcast and map
+write rows of the three runs.
+
+=========================  ================  =======  ================  =======
+Top netlist                Broadcast cycles  Verdict  Map write cycles  Verdict
+=========================  ================  =======  ================  =======
+As built                   2 to 2            pass     4 to 4            pass
+Station bit 5 bypassed     1 to 2            fail     3 to 4            fail
+Issue bit 5 bypassed       2 to 2            fail     3 to 4            fail
+=========================  ================  =======  ================  =======
+
+A missing netlist ended ``bus_latency: FAIL (design could not be read)``
+with exit 1, and so did the top's netlist given without the tile's, which
+stops the netlist read on the undefined tile module. The script on the
+RTL, run directly with its default RTL folder, printed the same lines
+before and after the change.
+
+Not provoked: a tied or missing tile pin, a tile output pin driven by
+two registers and a cell without a Liberty view, which the check also
+fails on. The netlists of the current outline were not built yet.
+
+10 Outline rules
+================
+
+The floorplan rule check (``flow/check_rules.py``) judges the top's outline
+against the specification: a die between 2.15:1 and 2.25:1, and a notch
+in the middle of the east edge a fifth of the width deep and a fifth of
+the height tall (0.195 to 0.205 of each, centred within 1 um). Both rules
+were run on a good and on a bad database.
+
+.. table:: Outline rules on good and bad databases
+
+   ==========================================  ======  ==============================================
+   Database                                    Rule    Result
+   ==========================================  ======  ==============================================
+   2.18:1 floorplan (pdn stage)                aspect  PASS, 438.912 x 200.880 um, 2.185:1
+   2.18:1 floorplan (pdn stage)                notch   PASS, 87.804 x 39.960 um, 0.200 and 0.199
+   first routed top (1.91:1)                   aspect  FAIL, 412.128 x 216.000 um, 1.908:1
+   2.18:1 floorplan, notch widened by 20 um    notch   FAIL, 107.804 x 39.960 um, 0.246 of the width
+   ==========================================  ======  ==============================================
+
+The widened notch was made by a scratch script that replaced the notch's
+placement blockage on a copy of the database.

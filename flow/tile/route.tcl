@@ -45,7 +45,9 @@ set_global_routing_layer_adjustment $signal_layers 0.15
 global_route -verbose
 
 estimate_parasitics -global_routing
-repair_design
+# Slew and load keep a fifth in hand for extraction: at the limit, an
+# OR4x1 on 74 um of wire read 0.368 ns of slew extracted against 0.32
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 15
 repair_timing -hold -hold_margin 10
 

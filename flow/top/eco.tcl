@@ -18,6 +18,7 @@ apply_dont_use
 unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_top_layer_adjustments
+set_global_routing_layer_adjustment M2-M5 0.20
 
 # Extracted parasitics, read back for every corner
 proc extract_and_read {path} {

@@ -59,8 +59,13 @@ proc run_global_route {report} {
 # Global routing
 # ---------------------------------------------------------------------------
 
-# Layer adjustments as the placer saw them (settings.tcl)
+# Layer adjustments as the placer saw them (settings.tcl), but a fifth of
+# M2 to M5 held back in place of a quarter. On the 2.18:1 outline a
+# quarter left 12 units at the result merge before repair; a fifth and
+# 15% both left none on the same database, and the tile routed clean
+# with 15%.
 set_top_layer_adjustments
+set_global_routing_layer_adjustment M2-M5 0.20
 
 # Clock nets whose pins lie within 40 um of each other route without the
 # tree's non-default rule (double spacing). The rule guards the long
