@@ -37,6 +37,7 @@ module icp_tb;
   localparam int S_DEGENERATE    = 41;
   localparam int S_POSE_AFTER    = 42;
   localparam int S_TIMED         = 54;
+  localparam int S_TIMED_MISS    = 55;
   localparam int S_SUMS          = 64;
 
   localparam logic [31:0] F_LOAD_MAP   = 32'h1;
@@ -45,6 +46,7 @@ module icp_tb;
   localparam logic [31:0] F_WRITE_POSE = 32'h8;
   localparam logic [31:0] F_QUICK      = 32'h10;
   localparam logic [31:0] F_TIMED      = 32'h20;
+  localparam logic [31:0] F_CUT        = 32'h40;
 
   // --------------------------------------------------------------------------
   // Register map
@@ -789,16 +791,23 @@ module icp_tb;
   // tile's lowest walker alone, so the time less the model's search
   // cycles repeats every fourth registration. The clk_lite edge rounds
   // the time to an even count, so parities of the search cycles are kept
-  // apart. A group starts with its loads and a full configuration, and
-  // later steps write only the translation, which places the query.
+  // apart. A group starts with its map load and a full configuration.
+  // Later steps write only the translation, which places the query, or
+  // load a new scan and configure again. A scan of nine points also moves
+  // the tiles on by one, and its timed cycles are those of the tile model
+  // (model/tile_timing.py) up to the last result.
+  // The accumulator counts a result that is not a pair two cycles sooner
+  // than a pair, so groups are also kept apart by the kind of the last
+  // result.
   int unsigned timed_count;
-  int          timed_base [4][2];
+  int          timed_base [4][2][2];
 
   task automatic timed_start(input int step);
     int unsigned edge_number;
     int          search;
     int          tile;
     int          offset;
+    int          miss;
 
     if ((step_word(step, S_FLAGS) & (F_LOAD_MAP | F_LOAD_SCAN)) != 0) begin
       if ((step_word(step, S_FLAGS) & F_LOAD_MAP) != 0) begin
@@ -808,9 +817,12 @@ module icp_tb;
         load(1'b1, step, 1'b0);
       end
       configure(step);
-      timed_count = 0;
-      foreach (timed_base[t, p]) begin
-        timed_base[t][p] = -1;
+      // a new map starts a new group; a new scan keeps the times
+      if ((step_word(step, S_FLAGS) & F_LOAD_MAP) != 0) begin
+        timed_count = 0;
+        foreach (timed_base[t, p, m]) begin
+          timed_base[t][p][m] = -1;
+        end
       end
     end else begin
       for (int k = 9; k < 12; k++) begin
@@ -823,12 +835,13 @@ module icp_tb;
     registration_cycles = 2 * (edge_number - u_lite.write_accept);
 
     search = int'(step_word(step, S_TIMED));
+    miss = step_word(step, S_TIMED_MISS) != 0;
     tile = timed_count % 4;
     offset = int'(registration_cycles) - search;
-    if (timed_base[tile][search % 2] < 0) begin
-      timed_base[tile][search % 2] = offset;
-    end else if (offset != timed_base[tile][search % 2]) begin
-      mismatch($sformatf("timed registration %0d: %0d cycles for %0d search cycles, expected %0d", timed_count, registration_cycles, search, timed_base[tile][search % 2] + search));
+    if (timed_base[tile][search % 2][miss] < 0) begin
+      timed_base[tile][search % 2][miss] = offset;
+    end else if (offset != timed_base[tile][search % 2][miss]) begin
+      mismatch($sformatf("timed registration %0d: %0d cycles for %0d search cycles, expected %0d", timed_count, registration_cycles, search, timed_base[tile][search % 2][miss] + search));
     end
     timed_count++;
 
@@ -1028,9 +1041,68 @@ module icp_tb;
       end
     end
 
+    // in each clk cycle of a load's end crossing to clk_lite, from the
+    // cycle after the edge that accepts the TLAST beat
+    for (int delay = 0; delay < 6; delay++) begin
+      write_register(SCAN_COUNT, 32'd1);
+      load_open = 1'b1;
+      write_register(CTRL, LOAD_SCAN);
+      u_stream.present_last(64'h0000_0044_0055_0066);
+      repeat (delay) begin
+        @(posedge drive);
+      end
+      apply_reset_now();
+      check_reset_values();
+    end
+
+    // from random states: a load or a registration cut at a random cycle
+    for (int trial = 0; trial < 6; trial++) begin
+      int cycles;
+
+      cycles = int'(u_stream.next_random() % 1500);
+      if (trial % 2 == 0) begin
+        write_register(MAP_COUNT, step_word(0, S_MAP_WRITTEN));
+        load_open = 1'b1;
+        write_register(CTRL, LOAD_MAP);
+        fork
+          u_stream.send(step_word(0, S_MAP_OFFSET), step_word(0, S_MAP_BEATS));
+          begin
+            repeat (cycles) begin
+              @(posedge drive);
+            end
+            apply_reset_now();
+          end
+        join
+      end else begin
+        configure(0);
+        clear_status();
+        write_register(CTRL, START);
+        repeat (cycles) begin
+          @(posedge drive);
+        end
+        apply_reset_now();
+      end
+      check_reset_values();
+    end
+
     // the engine works after all of these
     write_register(IRQ_ENABLE, DONE | LOAD_DONE);
     run_step(0);
+
+    // A scan load stopped by reset while the source holds back the beat
+    // after an even one. Point 101 must keep its value, because the even
+    // point waits for its partner and a word is written only as a pair.
+    write_register(SCAN_COUNT, step_word(1, S_SCAN_WRITTEN));
+    load_open = 1'b1;
+    write_register(CTRL, LOAD_SCAN);
+    u_stream.send_open(step_word(1, S_SCAN_OFFSET), step_word(1, S_SCAN_BEATS));
+    repeat (8) begin
+      @(posedge drive);
+    end
+    apply_reset_now();
+    check_reset_values();
+    write_register(IRQ_ENABLE, DONE | LOAD_DONE);
+    start(1);
   endtask
 
   // Polls irq for a level within a number of clk_lite cycles

@@ -103,6 +103,29 @@ module stream_source (
     tlast = 1'b0;
   endtask
 
+  // Beats offset to offset + count - 1 with no TLAST, then TVALID held low,
+  // so the load stays open until a reset ends it
+  task automatic send_open(input int offset, input int count);
+    accepted = 0;
+    aborted = 1'b0;
+    for (int k = 0; k < count; k++) begin
+      @(posedge drive);
+      tdata = beats[offset + k];
+      tlast = 1'b0;
+      tvalid = 1'b1;
+      forever begin
+        @(posedge check);
+        if (tready) begin
+          accepted++;
+          break;
+        end
+        @(posedge drive);
+      end
+    end
+    @(posedge drive);
+    tvalid = 1'b0;
+  endtask
+
   // Offers a beat for a number of cycles and counts the cycles with TREADY
   task automatic probe(input int cycles, output int taken);
     taken = 0;
