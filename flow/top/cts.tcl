@@ -51,6 +51,102 @@ proc delay_stage {load name stage} {
   return [insert_stage [$load getNet] [list $load] $name $x $y $delay_buffer]
 }
 
+# Every buffer of the builder's trees moves to the centre of its loads,
+# leaves first and their parents after them. The builder places a tree's
+# buffers on the branch points of an H-tree over the bounding box of its
+# sinks, and in the thin spine some stood 90 um from all of their loads
+# (a solver branch at the die's north edge, over the channel).
+proc centre_clock_buffers {passes} {
+  global block
+  set buffers {}
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_* [$inst getName]]} { lappend buffers $inst }
+  }
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    foreach inst $buffers {
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL"} continue
+      set count 0
+      set sx 0.0
+      set sy 0.0
+      foreach iterm [$output getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] ok x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+        incr count
+      }
+      if {$count == 0} continue
+      $inst setLocation [expr {int($sx / $count)}] [expr {int($sy / $count)}]
+    }
+  }
+  puts "cts: [llength $buffers] clock buffers moved to the centre of their loads"
+}
+
+# Leaf nets split along their long side into groups of at most
+# MAX_FANOUT sinks and MAX_SPAN um, each group with its own copy of the
+# leaf buffer at its centre
+proc split_leaf_nets {max_fanout max_span} {
+  global block unit
+  set split 0
+  set added 0
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} continue
+    set sinks {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} { lappend sinks $iterm }
+    }
+    if {[llength $sinks] < 2} continue
+    set points {}
+    set x0 1e12; set y0 1e12; set x1 -1e12; set y1 -1e12
+    foreach iterm $sinks {
+      lassign [$iterm getAvgXY] ok x y
+      lappend points [list $x $y $iterm]
+      set x0 [expr {min($x0, $x)}]; set x1 [expr {max($x1, $x)}]
+      set y0 [expr {min($y0, $y)}]; set y1 [expr {max($y1, $y)}]
+    }
+    set span [expr {max($x1 - $x0, $y1 - $y0) / double($unit)}]
+    set groups [expr {max(int(ceil([llength $sinks] / double($max_fanout))), int(ceil($span / $max_span)))}]
+    if {$groups < 2} {
+      # The builder can leave a leaf buffer at its branch point, tens of
+      # um from its sinks; it moves to their centre
+      set sx 0.0; set sy 0.0
+      foreach point $points { set sx [expr {$sx + [lindex $point 0]}]; set sy [expr {$sy + [lindex $point 1]}] }
+      $inst setLocation [expr {int($sx / [llength $points])}] [expr {int($sy / [llength $points])}]
+      incr moved
+      continue
+    }
+    set axis [expr {$x1 - $x0 >= $y1 - $y0 ? 0 : 1}]
+    set points [lsort -real -index $axis $points]
+    set size [expr {int(ceil([llength $points] / double($groups)))}]
+    set input_net [[$inst findITerm A] getNet]
+    set master [$inst getMaster]
+    for {set group 0} {$group < $groups} {incr group} {
+      set members [lrange $points [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+      if {![llength $members]} continue
+      set sx 0.0; set sy 0.0
+      foreach point $members { set sx [expr {$sx + [lindex $point 0]}]; set sy [expr {$sy + [lindex $point 1]}] }
+      set cx [expr {$sx / [llength $members] / $unit}]
+      set cy [expr {$sy / [llength $members] / $unit}]
+      if {$group == 0} {
+        $inst setLocation [expr {int($cx * $unit)}] [expr {int($cy * $unit)}]
+        continue
+      }
+      set loads {}
+      foreach point $members { lappend loads [lindex $point 2] }
+      set name "[$inst getName]_split_$group"
+      insert_stage $input_net $loads $name $cx $cy $master
+      incr added
+    }
+    incr split
+  }
+  puts [format "cts: %d leaf nets split, %d leaf buffers added, %d moved to their sinks" \
+    $split $added $moved]
+}
+
 # Mean clock arrival at the registers of one clock, slow corner, in ps.
 # Clock gates and macros are left out.
 proc mean_register_arrival {clock_name} {
@@ -105,11 +201,17 @@ if {[llength $ram_clock_pins] != 4} {
 }
 
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-# Leaf clusters stay within 30 um. On the first routed top, a solver leaf
-# of 12 registers spread over 84 um of the spine, and its clock reached
-# them with 87 ps of slew at TT against the 60 ps limit.
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers \
-  -sink_clustering_enable -sink_clustering_max_diameter 30 -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets
+
+# The builder's leaves follow its partition of the sinks, not their
+# spread: in the thin spine a solver leaf drove 31 registers over 95 um
+# (233 ps of slew at SS on placement parasitics, 1,128 clock pins over
+# 60 ps), and the first routed top read 87 ps at TT against the 60 ps
+# limit. Split to 12 sinks and 24 um, the worst read 72 ps at SS.
+centre_clock_buffers 6
+split_leaf_nets 12 24
+centre_clock_buffers 6
 
 # Each scan RAM joins the nearest leaf net that clocks ungated registers
 # on clk, found below the clk port through buffers only
