@@ -30,10 +30,12 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
 endef
 
-# $(call run_stage,LOG,COMMAND): run a tool, keep its log, show the tail on failure
+# $(call run_stage,LOG,COMMAND): run a tool, keep its log and its wall time
+# in seconds beside it, show the tail on failure
 define run_stage
 	@echo "run: $(2)"
-	@$(2) > $(1) 2>&1 || { tail -40 $(1); echo "failed: see $(1)"; exit 1; }
+	@start=$$(date +%s); $(2) > $(1) 2>&1 || { tail -40 $(1); echo "failed: see $(1)"; exit 1; }; \
+	  echo $$(( $$(date +%s) - start )) > $(basename $(1)).seconds
 	@grep -h '^floorplan:\|^grt:\|^place:\|^cts:\|^route:\|^eco:\|^finish:\|^gds:\|^pdn:\|^synth:\|^scan_' $(1) || true
 endef
 
@@ -141,7 +143,7 @@ RECORD_STAGES ?= synth floorplan pdn place cts route final
 tile-record:
 	@commit=$$(git rev-parse --short HEAD); \
 	for stage in $(RECORD_STAGES); do \
-	  test -f $(TILE)/$$stage.record && echo "icp_tile,$$(cat $(TILE)/$$stage.record),$$commit" >> runs/runs.csv; \
+	  test -f $(TILE)/$$stage.record && echo "icp_tile,$$(cat $(TILE)/$$stage.record),$$commit,$$(cat $(TILE)/$$(test $$stage = final && echo finish || echo $$stage).seconds 2>/dev/null)" >> runs/runs.csv; \
 	done; true
 
 tile-clean:

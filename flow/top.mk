@@ -156,7 +156,7 @@ TOP_RECORD_STAGES ?= synth floorplan pdn place cts grt route eco final
 top-record:
 	@commit=$$(git rev-parse --short HEAD); \
 	for stage in $(TOP_RECORD_STAGES); do \
-	  test -f $(TOP)/$$stage.record && echo "icp_top,$$(cat $(TOP)/$$stage.record),$$commit" >> runs/runs.csv; \
+	  test -f $(TOP)/$$stage.record && echo "icp_top,$$(cat $(TOP)/$$stage.record),$$commit,$$(cat $(TOP)/$$(test $$stage = final && echo finish || echo $$stage).seconds 2>/dev/null)" >> runs/runs.csv; \
 	done; true
 
 top-clean:

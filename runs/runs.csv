@@ -1,47 +1,59 @@
-level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
-icp_tile,synth,,,,,,3889.0,07481f9
-icp_tile,floorplan,,,,,,4288.4,07481f9
-icp_tile,place,21.7,0.0,-8.3,,,5175.8,07481f9
-icp_tile,synth,,,,,,3045.9,984881e
-icp_tile,floorplan,,,,,,3340.8,984881e
-icp_tile,place,9.2,0.0,-4.4,0,,4052.7,984881e
-icp_tile,cts,-2.8,-4.1,7.9,,,4241.8,8ead514
-icp_top,synth,,,,,,6750.6,cbb1177
-icp_top,floorplan,,,,,,7464.9,cbb1177
-icp_top,place,-1023.8,-1159230.9,9.4,,,8733.1,cbb1177
-icp_tile,cts,1.5,0.0,8.1,,,4230.3,75071bf
-icp_tile,route,2.1,0.0,10.0,,1,4239.9,75071bf
-icp_tile,final,-5.6,-59.8,6.8,,1,4239.9,75071bf
-icp_top,synth,,,,,,6627.7,73032cf
-icp_top,floorplan,,,,,,7357.5,73032cf
-icp_top,place,-427.0,-12317.5,8.7,,,8600.4,73032cf
-icp_top,synth,,,,,,6589.7,2febede
-icp_top,floorplan,,,,,,7333.0,2febede
-icp_top,place,-197.4,-7019.9,8.8,,,8593.3,2febede
-icp_top,synth,,,,,,6589.7,7013150
-icp_top,floorplan,,,,,,7333.0,7013150
-icp_top,place,5.1,0.0,8.8,,,8599.3,7013150
-icp_tile,synth,,,,,,3048.9,e05a6b9
-icp_tile,floorplan,,,,,,3343.7,e05a6b9
-icp_tile,place,3.0,0.0,-4.8,0,,4058.2,e05a6b9
-icp_tile,cts,13.7,0.0,8.1,,,4246.2,e05a6b9
-icp_tile,route,16.3,0.0,10.1,,0,4252.5,e05a6b9
-icp_tile,final,20.0,0.0,7.5,,0,4252.5,e05a6b9
-icp_top,place,-29.8,-29.8,8.8,,,8600.8,dfa4c47
-icp_top,cts,7.9,0.0,-1.9,,,9476.7,dfa4c47
-icp_top,global_route,,,,247908,,9476.7,dfa4c47
-icp_top,cts,11.6,0.0,-26.7,,,9494.4,62bf309
-icp_top,global_route,,,,136650,,9494.4,62bf309
-icp_top,place,-47.2,-47.2,8.3,,,8947.0,bc51291
-icp_top,cts,-7.7,-19.7,4.5,,,9814.1,bc51291
-icp_top,global_route,,,,696,,9814.1,bc51291
-icp_top,grt,-6.7,-27.9,10.0,681,,9893.8,da9dae2
-icp_top,place,-43.7,-43.7,9.2,,,8947.2,47b483e
-icp_top,cts,17.8,0.0,6.5,,,9803.6,47b483e
-icp_top,grt,,,,88,,9803.6,47b483e
-icp_top,place,-48.6,-48.6,8.8,,,8940.3,6148547
-icp_top,cts,16.1,0.0,-7.0,,,9800.2,6148547
-icp_top,grt,-1.9,-2.0,-13.3,15,,9856.8,6148547
-icp_top,route,-1.9,-2.0,-13.3,,47379,9856.8,6148547
-icp_top,eco,-50.4,-178.5,-5.7,,47379,9856.8,6148547
-icp_top,final,-50.4,-178.5,-5.7,,47379,9856.8,6148547
+level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit,wall_s
+icp_tile,synth,,,,,,3889.0,07481f9,
+icp_tile,floorplan,,,,,,4288.4,07481f9,
+icp_tile,place,21.7,0.0,-8.3,,,5175.8,07481f9,
+icp_tile,synth,,,,,,3045.9,984881e,
+icp_tile,floorplan,,,,,,3340.8,984881e,
+icp_tile,place,9.2,0.0,-4.4,0,,4052.7,984881e,
+icp_tile,cts,-2.8,-4.1,7.9,,,4241.8,8ead514,
+icp_top,synth,,,,,,6750.6,cbb1177,
+icp_top,floorplan,,,,,,7464.9,cbb1177,
+icp_top,place,-1023.8,-1159230.9,9.4,,,8733.1,cbb1177,
+icp_tile,cts,1.5,0.0,8.1,,,4230.3,75071bf,
+icp_tile,route,2.1,0.0,10.0,,1,4239.9,75071bf,
+icp_tile,final,-5.6,-59.8,6.8,,1,4239.9,75071bf,
+icp_top,synth,,,,,,6627.7,73032cf,
+icp_top,floorplan,,,,,,7357.5,73032cf,
+icp_top,place,-427.0,-12317.5,8.7,,,8600.4,73032cf,
+icp_top,synth,,,,,,6589.7,2febede,
+icp_top,floorplan,,,,,,7333.0,2febede,
+icp_top,place,-197.4,-7019.9,8.8,,,8593.3,2febede,
+icp_top,synth,,,,,,6589.7,7013150,
+icp_top,floorplan,,,,,,7333.0,7013150,
+icp_top,place,5.1,0.0,8.8,,,8599.3,7013150,
+icp_tile,synth,,,,,,3048.9,e05a6b9,
+icp_tile,floorplan,,,,,,3343.7,e05a6b9,
+icp_tile,place,3.0,0.0,-4.8,0,,4058.2,e05a6b9,
+icp_tile,cts,13.7,0.0,8.1,,,4246.2,e05a6b9,
+icp_tile,route,16.3,0.0,10.1,,0,4252.5,e05a6b9,
+icp_tile,final,20.0,0.0,7.5,,0,4252.5,e05a6b9,
+icp_top,place,-29.8,-29.8,8.8,,,8600.8,dfa4c47,
+icp_top,cts,7.9,0.0,-1.9,,,9476.7,dfa4c47,
+icp_top,global_route,,,,247908,,9476.7,dfa4c47,
+icp_top,cts,11.6,0.0,-26.7,,,9494.4,62bf309,
+icp_top,global_route,,,,136650,,9494.4,62bf309,
+icp_top,place,-47.2,-47.2,8.3,,,8947.0,bc51291,
+icp_top,cts,-7.7,-19.7,4.5,,,9814.1,bc51291,
+icp_top,global_route,,,,696,,9814.1,bc51291,
+icp_top,grt,-6.7,-27.9,10.0,681,,9893.8,da9dae2,
+icp_top,place,-43.7,-43.7,9.2,,,8947.2,47b483e,
+icp_top,cts,17.8,0.0,6.5,,,9803.6,47b483e,
+icp_top,grt,,,,88,,9803.6,47b483e,
+icp_top,place,-48.6,-48.6,8.8,,,8940.3,6148547,
+icp_top,cts,16.1,0.0,-7.0,,,9800.2,6148547,
+icp_top,grt,-1.9,-2.0,-13.3,15,,9856.8,6148547,
+icp_top,route,-1.9,-2.0,-13.3,,47379,9856.8,6148547,
+icp_top,eco,-50.4,-178.5,-5.7,,47379,9856.8,6148547,
+icp_top,final,-50.4,-178.5,-5.7,,47379,9856.8,6148547,
+icp_tile,synth,,,,,,3048.9,4c85a7f,
+icp_tile,floorplan,,,,,,3342.4,4c85a7f,
+icp_tile,place,28.7,0.0,-4.2,317,,4061.5,4c85a7f,
+icp_tile,cts,21.6,0.0,7.2,,,4250.4,4c85a7f,
+icp_tile,route,15.8,0.0,10.0,,0,4266.3,4c85a7f,
+icp_tile,final,8.9,0.0,5.0,,0,4266.3,4c85a7f,
+icp_tile,synth,,,,,,3048.9,613060e,20
+icp_tile,floorplan,,,,,,3342.4,613060e,17
+icp_tile,place,28.7,0.0,-4.2,317,,4061.5,613060e,501
+icp_tile,cts,21.6,0.0,7.2,,,4250.4,613060e,76
+icp_tile,route,15.8,0.0,10.0,,0,4266.8,613060e,1548
+icp_tile,final,4.6,0.0,5.5,,0,4266.8,613060e,75

@@ -47,10 +47,13 @@ proc route_overflow {output} {
   return $total
 }
 
-# Global route from the start, echoed and kept for its verdict
+# Global route from the start, echoed and kept for its verdict. The
+# router may take up to 30 rounds against overflow: after repair on the
+# 2.18:1 outline, 3 rounds left 27 units (17 on M6 at the result merge)
+# and the same database routed clean in 11.
 proc run_global_route {report} {
   file delete -force $report
-  tee -variable ::route_output [list global_route -allow_congestion -congestion_iterations 3 \
+  tee -variable ::route_output [list global_route -allow_congestion -congestion_iterations 30 \
     -congestion_report_file $report -verbose]
   return [route_overflow $::route_output]
 }

@@ -1,0 +1,147 @@
+.. ===========================================================================
+.. top_closure.rst : reshaped outline and the top's violation classes
+.. ===========================================================================
+
+=====================================================
+Closure: 2.18:1 outline and the top's violation classes
+=====================================================
+
+1 Outline
+=========
+
+The tile's shape sets the die, and at 168.0 x 84.2 um the die came out at
+1.91:1. The tile's floorplan script now draws the width from the die's
+aspect (doc/plan.rst, section 5.4): the tile's area is fixed by the
+netlist at 52% utilization, and the width that gives 2.2:1 with the west
+strip, the channel and a spine of a fifth of the height solves a
+quadratic. The extra width went into the four pin channels between facing
+banks (8 um to 11.4 um). The outline is rounded up to whole row pairs.
+
+.. table:: Outline before and after
+
+   ======================  ==========================  ==========================
+   Item                    First routed outline        2.18:1 outline
+   ======================  ==========================  ==========================
+   Tile                    168.048 x 84.240 um         181.440 x 78.300 um
+   Walker band             40.08 um                    34.13 um
+   Die                     412.128 x 216.000 um        438.912 x 200.880 um
+   Aspect                  1.91:1                      2.18:1
+   Notch                   82.404 x 43.200 um          87.804 x 39.960 um
+   Tile placed at          52.4%                       52.2%
+   ======================  ==========================  ==========================
+
+The thinner walker band carries more of the tile's nets across its
+middle: 990 nets against 1,467 tracks of M2 and M4 (67%), where the first
+outline had 862 against 1,723 (50%). The floorplan's trial placement
+counted them. With a quarter of every layer held back, the tile's global
+route did not converge in 50 extra iterations (25 minutes, stopped). With
+15% held back it ended at 0 after six, and detailed routing ended with no
+violation. The design review lists the causes (R27): the pin channels'
+rows are soft-blocked for placement and hold 104 um2 of cells, so the
+band places at 64%.
+
+The first sign-off run of the reshaped tile failed electrical on three
+pins: an OR4x1 drove 74 um of wire to three buffers, at 0.368 ns of slew
+extracted against 0.32 ns. Its repair at global routing keeps a fifth of
+slew and load in hand now, and the tile was rebuilt.
+
+.. table:: Tile on the 2.18:1 outline (flow figures)
+
+   ===================  =====================  =====================
+   Stage                first build            with 20% slew margin
+   ===================  =====================  =====================
+   Place, setup         +28.7 ps               +28.7 ps
+   Trees, setup/hold    +21.6 / +7.2 ps        +21.6 / +7.2 ps
+   Final, setup/hold    +8.9 / +5.0 ps         +4.6 / +5.5 ps
+   Route violations     0                      0
+   ===================  =====================  =====================
+
+2 Proof against the RTL (rtl)
+=============================
+
+The 82 solver registers without a partner came from Yosys's memory_dff
+step, which runs inside ``synth``. After the second synthesis pass has
+flattened the solver, it merges the program counter into the microprogram
+ROM as the ROM's address flop::
+
+   Checking read port address `...do_switch$2'[0] in module
+   `\solver$icp_top.u_solver': merged address FF to cell.
+
+memory_map then rebuilds the read port with 60 flops on the ROM word, and
+every register that reads the word fails to prove. No state machine was
+recoded. Both synthesis passes now run with ``-nordff``.
+
+.. table:: Proof against the RTL on scratch netlists (--only rtl)
+
+   ==========================================  ===================================
+   Netlist                                     registers item
+   ==========================================  ===================================
+   as before (merge allowed)                   82 of 8,993 differ
+   -nordff on both passes                      9,000 of 9,000 proved
+   -nordff on the first pass, pc [[retimed]]   46 of 8,970 differ
+   ==========================================  ===================================
+
+The netlist is 585 cells smaller. The ROM now sits in the path from the
+program counter to the decode registers, which read -72.3 ps at placement
+on the trial top and -13.1 ps after the clock trees.
+
+3 Clock slew (clocks)
+=====================
+
+On the trial placement of the 2.18:1 top, the solver's register clocks
+read up to 233 ps of slew at SS on placement parasitics, and 1,128 clock
+pins were over 60 ps. Two causes were found in the tree builder's output:
+
+* a solver leaf drove 31 registers spread over 95 um of the spine; the
+  builder's leaves follow its partition of the sinks, not their spread;
+* a solver branch buffer stood at the die's north edge over the channel,
+  90 um from all of its loads, on a branch point of its H-tree.
+
+The clock tree stage now moves every builder buffer to the centre of its
+loads, leaves first, and splits each leaf to at most 12 sinks and 24 um,
+each part with its own copy of the leaf buffer. On the same placement:
+
+.. table:: Register clock slew at SS, placement parasitics
+
+   ===========================  ==============  ============  ============
+   Trees                        worst           pins > 60 ps  hold after
+   ===========================  ==============  ============  ============
+   builder's                    233.9 ps        1,128         +5.6 ps
+   leaves split only            109.4 ps        139           -21.8 ps
+   centred and split            67.2 ps         20            +8.4 ps
+   ===========================  ==============  ============  ============
+
+4 Static drop (ir)
+==================
+
+The first run read 2.59% on VDD and 4.17% on VSS, at one point in each
+tile. The drop map has one node per tile: the analysis ties each tile's
+current to the middle of each of its M5 strap pins and feeds it from
+there. The tile's straps are 0.216 um wide, 2.1 ohm per um at sign-off's
+0.463 ohm per square, so the drop grows by about 19 mV per um between a
+strap's middle and the nearest M8 via stack of its net. With the M8 mesh
+at a 6 um pitch and a phase unrelated to the tiles, that distance ranged
+from 0.2 um (south tiles' VDD, 8 mV) to 1.2 um (south tiles' VSS, 29 mV),
+which is why VSS read 60% more than VDD. The bumps were not the cause:
+the west tiles read within 1 mV of the east tiles.
+
+The M8 pitch and offset are now drawn from the tiles' strap middles, so
+that a VDD strap lies 0.5 um below and a VSS strap 0.5 um above the
+middle in both tile rows (6.281 um pitch on the 2.18:1 die). Bumps whose
+pads would overlap the notch move to its nearer edge, 2 um clear, so
+that both rails have bumps beside the notch (five bumps moved).
+
+5 Routing of the top
+====================
+
+The west result stations were fenced at x 62 to 76 um, up to 90 um from
+their tiles' result pins (x 109 to 152 um), and their 172 wires crossed
+the merge twice (design review R29). They now belong to the middle fence.
+A repair buffer on a register file to solver net landed over the
+north-west tile, 34 um from the nearest row, and legalization failed
+(DPL-0036); legalization now searches 54 um.
+
+With a quarter of M2 to M5 held back, the trial's global route left 12
+units at the result merge before repair and 25 after. A fifth or 15%
+held back left none on the same database, so the stage now holds back a
+fifth.
