@@ -2,7 +2,7 @@
 # top.mk : icp_top flow stages, included by the Makefile
 # ===========================================================================
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-eco top-finish top-gds top-picture top-layout-picture top-record top-clean
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-eco top-finish top-gds top-picture top-layout-picture top-congestion-picture top-record top-clean
 
 TOP        := build/icp_top
 TOP_COMMON := $(sort $(wildcard flow/common/*.tcl)) flow/top/settings.tcl
@@ -149,6 +149,13 @@ top-layout-picture: $(TOP)/final.odb
 	$(TOP_ENV) PICTURE_STAGE=final PICTURE=runs/icp_top_final.png \
 	  xvfb-run -a -s "-screen 0 1920x1080x24" \
 	  $(OPENROAD) -gui -no_splash -exit flow/tile/picture.tcl > $(TOP)/layout_picture.log 2>&1
+
+# Routing congestion of the global routing stage's database
+top-congestion-picture: $(TOP)/grt.odb
+	rm -f runs/icp_top_grt_congestion.png
+	$(TOP_ENV) PICTURE_DB=$< PICTURE=runs/icp_top_grt_congestion.png \
+	  xvfb-run -a -s "-screen 0 1920x1080x24" \
+	  $(OPENROAD) -gui -no_splash -exit flow/top/congestion_picture.tcl > $(TOP)/congestion_picture.log 2>&1
 
 # Appends the stage records of the last build to the run table
 TOP_RECORD_STAGES ?= synth floorplan pdn place cts grt route eco final
