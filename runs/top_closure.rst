@@ -145,3 +145,51 @@ With a quarter of M2 to M5 held back, the trial's global route left 12
 units at the result merge before repair and 25 after. A fifth or 15%
 held back left none on the same database, so the stage now holds back a
 fifth.
+
+6 Wires missing from the GDS (drc, lvs)
+=======================================
+
+On the first routed top the drc and lvs checks listed ten M2 wires of the
+database as missing from the GDS (gds/wires). They are stubs that the
+detailed router drew on the M2 pins (SE, SI, D) of SDFHx1 scan flops, each
+written as a path that ends with a zero extension beside a segment of
+3 nm or of zero length::
+
+   NEW M2 ( 87777 91845 0 ) ( 87780 * ) ( 87813 * ) VIA23
+
+The database extends every segment of a path by half the wire width
+(9 nm) at each point without an extension. KLayout's DEF reader joins a
+path into one polyline when its first or last segment is shorter than
+half the width, and a polyline has no extension at its inner points, so
+each joined path lost its last 6 nm::
+
+   Warning: Joining path (or parts of it) because of short-edged begin or
+   end segments (layer M2 (20/0), ...)
+
+The GDS step logged 16 joins. Ten lost area and are exactly the ten of
+the sign-off item; the other six ends lay inside via enclosures. Each lost
+end also lay inside the flop's own M2 pin on the same net, so that run's
+merged M2, DRC and LVS did not change. The reader option
+``joined_paths`` only silences the warning.
+
+The top's GDS script now splits every path of more than two points back
+into two-point paths after reading, with the begin and end extensions kept
+and half the width at inner points, which is what the reader gives every
+path that it does not join.
+
+.. table:: Database shapes covered by the GDS, first routed top
+
+   ==========================  =====  ===================  ======================
+   GDS                         joins  M2 wires not covered  shapes not covered
+   ==========================  =====  ===================  ======================
+   as signed off               16     10 of 261,181         10 of 8,065,629
+   reader option joined_paths  0      10                    not run
+   paths split after reading   0      0                     0
+   ==========================  =====  ===================  ======================
+
+The comparison listed every wire, via, special wire and pin of
+final.odb through OpenROAD's Python interface and tested each against the
+GDS layers of the design cell in KLayout; it was seen to fail on the GDS
+as signed off. It is a scratch check and not part of the flow. The tile's
+GDS of that run had no joined paths, so its script is unchanged. Sign-off
+was not rerun on the fixed GDS of the old route.

@@ -9,6 +9,24 @@ import sys
 import klayout.db as db
 
 
+def split_joined_paths(cell):
+    count = 0
+    for layer in cell.layout().layer_indexes():
+        shapes = cell.shapes(layer)
+        joined = [shape for shape in shapes.each(db.Shapes.SPaths) if shape.path.num_points() > 2]
+        for shape in joined:
+            path = shape.path
+            points = list(path.each_point())
+            half = path.width // 2
+            for index in range(len(points) - 1):
+                begin = path.bgn_ext if index == 0 else half
+                end = path.end_ext if index == len(points) - 2 else half
+                shapes.insert(db.Path(points[index:index + 2], path.width, begin, end), shape.prop_id)
+            shapes.erase(shape)
+            count += 1
+    return count
+
+
 def main():
     if len(sys.argv) != 4:
         print("usage: gds.py FINAL_DEF TILE_GDS OUTPUT_GDS")
@@ -39,6 +57,15 @@ def main():
     if top is None or top.name != "icp_top":
         print("gds: no single icp_top cell in %s" % def_file)
         return 1
+
+    # KLayout joins a routed path whose first or last segment is shorter
+    # than half the wire width (the router's stubs on the scan flops' M2
+    # pins), and the joined path loses the half-width extension that the
+    # database gives each inner point. Such paths are split back into
+    # two-point paths, as the reader does with every other path.
+    joined = split_joined_paths(top)
+    if joined:
+        print("gds: split %d joined routing paths" % joined)
 
     tile = layout.cell("icp_tile")
     if tile is None or tile.is_empty() or tile.bbox().empty():
