@@ -57,3 +57,11 @@ icp_tile,place,28.7,0.0,-4.2,317,,4061.5,613060e,501
 icp_tile,cts,21.6,0.0,7.2,,,4250.4,613060e,76
 icp_tile,route,15.8,0.0,10.0,,0,4266.8,613060e,1548
 icp_tile,final,4.6,0.0,5.5,,0,4266.8,613060e,75
+icp_top,synth,,,,,,6818.7,ea87c75,51
+icp_top,floorplan,,,,,,7579.4,ea87c75,15
+icp_top,place,-66.8,-256.3,8.5,,,8830.9,ea87c75,814
+icp_top,cts,-17.3,-27.3,7.6,,,9414.8,ea87c75,840
+icp_top,grt,-194.9,-598.2,-75.4,0,,9478.2,ea87c75,744
+icp_top,route,-194.9,-598.2,-75.4,,53196,9478.2,ea87c75,1750
+icp_top,eco,-104.7,-1127.8,-70.3,,53196,9478.2,ea87c75,90
+icp_top,final,-104.7,-1127.8,-70.3,,53196,9478.2,ea87c75,170
