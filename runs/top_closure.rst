@@ -126,10 +126,26 @@ which is why VSS read 60% more than VDD. The bumps were not the cause:
 the west tiles read within 1 mV of the east tiles.
 
 The M8 pitch and offset are now drawn from the tiles' strap middles, so
-that a VDD strap lies 0.5 um below and a VSS strap 0.5 um above the
-middle in both tile rows (6.281 um pitch on the 2.18:1 die). Bumps whose
-pads would overlap the notch move to its nearer edge, 2 um clear, so
-that both rails have bumps beside the notch (five bumps moved).
+that the edge of a VDD strap lies 0.5 um below and that of a VSS strap
+0.5 um above the middle in both tile rows (6.281 um pitch on the 2.18:1
+die). Bumps whose pads would overlap the notch move to its nearer edge,
+2 um clear, so that both rails have bumps beside the notch (five bumps
+moved).
+
+.. table:: Static drop at sign-off (estimate)
+
+   ======  ==========================  ==========================
+   Rail    first routed outline        2.18:1 outline
+   ======  ==========================  ==========================
+   VDD     2.59%, 18.1 mV, u_tile_ne   2.65%, 18.6 mV, u_tile_ne
+   VSS     4.17%, 29.2 mV, u_tile_se   2.97%, 20.8 mV, u_tile_sw
+   ======  ==========================  ==========================
+
+VSS fell by a third and VDD did not move, so the strap phase explains only
+part of the drop. The analysis places each tile's node at the average of
+its pin shapes, which include 296 small M2 rail ends on the tile's edges,
+and the share of the drop in the M8 and M9 mesh between the bumps and the
+tiles was not measured. Both remain to be found; the ir row stays open.
 
 5 Routing of the top
 ====================
@@ -193,3 +209,114 @@ GDS layers of the design cell in KLayout; it was seen to fail on the GDS
 as signed off. It is a scratch check and not part of the flow. The tile's
 GDS of that run had no joined paths, so its script is unchanged. Sign-off
 was not rerun on the fixed GDS of the old route.
+
+7 The top on the 2.18:1 outline
+===============================
+
+The top was built from the tile signed off in section 1, with the flow of
+commit e43ece4. Global routing left no overflow before or after repair
+(runs/icp_top_grt_congestion.png, the router's congestion map of that
+stage's database). Its timing after the full route that follows repair
+was much worse than the repair's own figures, which the record does not
+yet explain.
+
+.. table:: Stages of the top (flow figures, run table runs/runs.csv)
+
+   ==========  ============  ==========  ==========  ========  =============  ========
+   Stage       setup         TNS         hold        overflow  violations     wall
+   ==========  ============  ==========  ==========  ========  =============  ========
+   place       -66.8 ps      -256.3 ps   +8.5 ps                              814 s
+   trees       -17.3 ps      -27.3 ps    +7.6 ps                              840 s
+   global      -194.9 ps     -598.2 ps   -75.4 ps    0                        744 s
+   detailed    (global)                                        53,196         1,750 s
+   final       -104.7 ps     -1127.8 ps  -70.3 ps              53,196         170 s
+   ==========  ============  ==========  ==========  ========  =============  ========
+
+Before the full route, the repair had reached -30.1 ps setup (the
+program counter's path through the ROM) and +10.0 ps hold. After it, the
+worst setup path ran from the register file in the west strip to the
+solver, with 351 ps on one wire buffer, and the worst hold paths from the
+result merge to the accumulator (-53 ps at FF on the global route).
+
+Detailed routing did not converge. A run to the end counted 43,900
+violations at 60% of its first iteration and was stopped. The run kept
+was stopped after that iteration (TOP_DRT_END_ITER=0): 85,793 violations
+counted by the router, 53,196 in its report. The report's markers lie
+mostly in the spine (46,852 between y 80 and 120 um), with the densest
+20 um windows at the result merge:
+
+.. table:: Detailed routing markers by 20 um window of the spine
+
+   ================  =======
+   x (um)            markers
+   ================  =======
+   80 to 100         6,446
+   100 to 120        10,505
+   120 to 140        6,481
+   200 to 220        2,294
+   220 to 240        3,442
+   240 to 260        3,203
+   ================  =======
+
+The first routed outline's first iteration counted 71,314 (47,379 in its
+report), also mostly at the merge. The thinner spine (39.96 um against
+43.20 um) left the merge less room than before, while the clock trees'
+hold buffers there fell (section 3 and runs/top_global_route.rst,
+section 10). The merge's own logic and wiring is now the cause to work
+on: its four FIFOs of eight 83-bit entries, their 32 gated clock
+branches and the round-robin multiplexer to the accumulator sit in about
+60 um of the spine.
+
+
+8 Sign-off of the dirty pass
+============================
+
+``signoff run signoff/icp_top.toml`` ran whole on the dirty pass of
+section 7 (28 minutes, -j 11). Its first start was stopped after eight
+minutes: the committed bump plan still held the first outline's feed
+points, which the rebuilt check caught, and the new plan was committed
+before the run that counts.
+
+.. table:: Top sign-off on the 2.18:1 outline
+
+   ===========  ==========================================================
+   Check        Result
+   ===========  ==========================================================
+   passed       lock, rebuilt, size, placement, grid, structure, crossings,
+                design, equiv, rtl (9,000 registers), coverage (99.6%
+                lines, 98.8% branches), bench, macros, parasitics,
+                corners, power (291.8 mW), exceptions, constrained, sdc,
+                gatesim (22 of 22), mutants (27 of 30, 19 of 20), goals
+                (die 88,169 um2)
+   levels       the levels item passed; the check failed only on its
+                pending row, which had nothing left to cover (removed)
+   open         routing, drc, lvs (the unfinished route); slack (setup
+                -104.7 ps, hold -57.7 ps at SS, -74.0 ps at FF); electrical
+                (slew to 0.86 ns on 699 pins); clocks (port skew 67.6 ps
+                against 55.6 ps; register clock slew passed); ir (2.65%
+                VDD, 2.97% VSS); record
+   ===========  ==========================================================
+
+The project's own checks on the same databases:
+
+.. table:: Own checks on the dirty pass
+
+   ========================  ======================================================
+   Check                     Result
+   ========================  ======================================================
+   flat timing               FAIL: setup -104.7 ps at SS, hold -57.7 ps at SS and
+                             -74.0 ps at FF in func and shift, as sign-off
+   clock balance             FAIL: east tiles' registers 93.7 to 98.3 ps after the
+                             top's clk mean (bound 33 ps); clk_lite within 28.4 ps
+   scan shift                PASS: 20 top chains (trees database, chains fixed
+                             since placement) and 4 tile chains (final)
+   port budgets              PASS: 1,072 figures
+   SLVT share                PASS: tile 0.7%, top 2.7%
+   floorplan and scan rules  PASS at both levels (placed databases)
+   bus report                29 groups; 1,618.6 um of bus wire runs over the
+                             tiles on M6 and M7
+   ========================  ======================================================
+
+Not run on this pass: the ECO stage's repair, which waits for a clean
+route, and the hand-off views (``make handoff``), whose checks were run on
+the first routed outline's databases.
