@@ -21,9 +21,11 @@ The ports, registers and bus formats are given in the interface document,
 and the function in the function document. These notes give what the chip
 around the block must provide to place it, power it and time it.
 
-Figures measured on a layout name their run. The layout of the current
-outline is being built, so most measured figures below come from the
-reference run: the previous outline (die 412.128 x 216.000 um, tile
+Figures measured on a layout name their run. The current outline has
+been routed only as a dirty pass (detailed routing stopped after its
+first iteration). The drop and the port budgets below come from that
+pass; the other measured figures come from the reference run: the
+previous outline (die 412.128 x 216.000 um, tile
 168.048 x 84.240 um), routed as a dirty first pass with detailed routing
 stopped after its first iteration (the run record of the top's first
 sign-off). Those figures show the order of magnitude and will be replaced
@@ -141,18 +143,19 @@ SRAM power is estimated at 4 mW per 256x64 bank (32 in the block) and
    =====  ======  =======================================================
    Level  Limit   Measured (sign-off's ir check)
    =====  ======  =======================================================
-   Tile   0.5%    0.468%, tile of the reference run (passes)
-   Top    2.0%    2.59% on VDD, 4.17% on VSS, reference run, beside the
-                  notch where that run's grid had no bump (fails)
+   Tile   0.5%    0.475% on VDD, 0.460% on VSS, tile of the 2.18:1 outline
+   Top    2.0%    2.65% on VDD (u_tile_ne), 2.97% on VSS (u_tile_sw),
+                  dirty pass of the 2.18:1 outline (fails)
    Total  2.5%    not yet met at the top
    =====  ======  =======================================================
 
-The reference run dropped the bumps over the notch, so the east tiles'
-corners beside it were fed from 30 um or more away. The rule of section
-4.1 moves those bumps instead. The block drew 290.9 mW in the sign-off
-power figure of the reference run (estimate), 280.9 mW of it in the
-macros (the four tiles, each with the power of its own run, and the scan
-RAMs).
+The first outline's run dropped the bumps over the notch and read 2.59%
+on VDD and 4.17% on VSS. The rule of section 4.1 moves those bumps
+instead, and the M8 straps are phased to the tiles' M5 straps; the
+remaining cause of the drop at the top is not yet found. The block drew
+291.8 mW in the sign-off power figure of the 2.18:1 dirty pass
+(estimate), most of it in the macros (the four tiles, each with the
+61.7 mW of its own run, and the scan RAMs).
 
 5 Clocks
 ========
@@ -304,28 +307,30 @@ taken against the bound that reads worse. Scan pins are judged in shift,
 every other pin in functional mode. In shift ``scan_en`` is left free,
 because OpenSTA passes no clock edge through a clock gate whose test
 enable is held at 1. The following table gives the worst
-pin of each group, from the reference run.
+pin of each group, from the dirty pass of the 2.18:1 outline (flow of
+commit e43ece4).
 
-.. table:: Tile pins against the tile's budgets, SS, reference run
+.. table:: Tile pins against the tile's budgets, SS, 2.18:1 dirty pass
 
    ============  =====  =========  =====  =====  ===========================
    Pins          Mode   Figure     ps     Limit  Worst pin
    ============  =====  =========  =====  =====  ===========================
-   bcast_in      func   arrival    244.5  555.5  ``u_tile_ne/bcast_in[6]``
-   rst_n         func   arrival    211.7  555.5  ``u_tile_se/rst_n``
-   res_credit    func   arrival    228.5  555.5  ``u_tile_ne/res_credit``
-   res_out       func   leaves     243.0  522.5  ``u_tile_se/res_out[39]``
-   res_out       func   outside    249.8  555.5  ``u_tile_ne/res_out[21]``
-   qry_credit    func   leaves     224.4  522.5  ``u_tile_se/qry_credit``
-   qry_credit    func   outside    157.7  555.5  ``u_tile_sw/qry_credit``
-   scan_in       shift  arrival    574.5  5000   ``u_tile_se/scan_in[2]``
-   scan_out      shift  leaves     401.8  4967   ``u_tile_nw/scan_out[3]``
-   scan_out      shift  outside    428.4  5000   ``u_tile_se/scan_out[1]``
+   bcast_in      func   arrival    202.9  555.5  ``u_tile_nw/bcast_in[17]``
+   rst_n         func   arrival    179.1  555.5  ``u_tile_sw/rst_n``
+   res_credit    func   arrival    209.1  555.5  ``u_tile_sw/res_credit``
+   res_out       func   leaves     270.2  522.5  ``u_tile_se/res_out[53]``
+   res_out       func   outside    406.6  555.5  ``u_tile_se/res_out[76]``
+   qry_credit    func   leaves     241.5  522.5  ``u_tile_ne/qry_credit``
+   qry_credit    func   outside    171.6  555.5  ``u_tile_se/qry_credit``
+   scan_in       shift  arrival    523.8  5000   ``u_tile_se/scan_in[1]``
+   scan_out      shift  leaves     386.1  4967   ``u_tile_sw/scan_out[3]``
+   scan_out      shift  outside    555.1  5000   ``u_tile_se/scan_out[1]``
    ============  =====  =========  =====  =====  ===========================
 
 ``tile_id`` is tied and ``scan_en`` and ``scan_mode`` are held in
 functional mode, so they have no arrival there. All 1,056 judged figures
-of the reference run pass.
+of that pass meet their budgets (the route is unfinished, so the figures
+will move).
 
 8 Scan
 ======
