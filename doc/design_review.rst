@@ -483,3 +483,17 @@ five hold buffers for each take 42 um2 of its 401 um2 of rows. Each bank
 still gets three M5 straps with one rail on a single strap, as on the old
 outline. The die reads 2.185:1 and the notch 0.200 of the width and 0.199
 of the height.
+
+The runs that cover these findings gave the following (runs/top_closure.rst).
+R27: the tile's global route did not converge with a quarter of its tracks
+held back and ended at 0 with 15%; detailed routing ended with no
+violation, and the tile signed off at +4.6 ps setup. The regions for the
+multiplexers and walkers were not added. R28: the tile's sign-off setup
+(func, SS) passed at +4.6 ps. R29: the west result stations moved to the
+middle fence, over their tiles' result pins; the east stations were not
+moved, and the rule script does not yet judge station distance. R30: the
+top's global route ended with no overflow, but detailed routing did not
+converge and its markers crowd the result merge and the solver's span of
+the spine; the neck table of the bus plan was not recounted. R31:
+legalization now searches 54 um and the placement stage completes; the
+register file and control were not moved.
