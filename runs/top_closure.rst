@@ -317,6 +317,14 @@ The project's own checks on the same databases:
                              tiles on M6 and M7
    ========================  ======================================================
 
+The clock balance check's miss traces to the tile trunk. On this route
+the net from the trunk's root buffer at the clk port to the west pair's
+buffer and the east repeater took 353.5 um of wire against 201.2 um of
+half-perimeter, and the repeater's net to the east pair's buffer 127.3 um
+against 95.9 um. The trees' stage had balanced the pairs on straight
+wires, with two delay buffers ahead of the west pair. Routing the trunk
+ahead of the signals, or on its own tracks, is the next step for it.
+
 Not run on this pass: the ECO stage's repair, which waits for a clean
 route, and the hand-off views (``make handoff``), whose checks were run on
 the first routed outline's databases.
