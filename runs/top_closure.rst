@@ -217,8 +217,11 @@ The top was built from the tile signed off in section 1, with the flow of
 commit e43ece4. Global routing left no overflow before or after repair
 (runs/icp_top_grt_congestion.png, the router's congestion map of that
 stage's database). Its timing after the full route that follows repair
-was much worse than the repair's own figures, which the record does not
-yet explain.
+was much worse than the repair's own figures. The worst setup path
+shows one cause: the register file stands in the west strip's north half
+(y 160 um), and its net ``eigen_gap[6]`` to a wire buffer in the spine
+took 285.6 um of wire against 154.3 um of half-perimeter. The other
+causes were not traced.
 
 .. table:: Stages of the top (flow figures, run table runs/runs.csv)
 
