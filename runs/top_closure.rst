@@ -331,3 +331,32 @@ ahead of the signals, or on its own tracks, is the next step for it.
 Not run on this pass: the ECO stage's repair, which waits for a clean
 route, and the hand-off views (``make handoff``), whose checks were run on
 the first routed outline's databases.
+
+9 Hand-off views and CI on the 2.18:1 outline
+=============================================
+
+``make handoff`` built the views of both levels from copies of the
+signed-off tile and of the top's dirty pass, and every read-back check
+passed: LEF of both levels against the layout, Liberty of both levels
+against the block's own timing at SS, TT and FF, and the hand-off SDC,
+netlist and SPEF read back in OpenSTA against sign-off's slack.
+
+.. table:: Hand-off SDC, netlist and SPEF read back, func mode (ps)
+
+   ======  =======  ======  ==========  ==========
+   Level   Corner   Check   Read back   Sign-off
+   ======  =======  ======  ==========  ==========
+   tile    SS       setup   4.591       4.591
+   tile    FF       hold    6.174       6.174
+   top     SS       setup   -104.707    -104.707
+   top     FF       hold    -74.049     -74.049
+   ======  =======  ======  ==========  ==========
+
+The first start stopped on a missing input: the tile's view SDC files had
+not been copied, and the Liberty check failed on them as it should. The
+top's views are of a dirty route and are not for hand-off.
+
+``.ci/run`` from a fresh clone of commit a7db5ac passed its twelve steps
+(the tile's flow to placement on the new outline, early sign-off of both
+levels, the rule check, and quick, coverage and mutant runs of both
+levels on the new bench).
