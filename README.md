@@ -45,6 +45,9 @@ moved out of the notch, but VDD stayed at 2.65% and its cause is not yet
 found. The four-state reset simulation runs on the RTL as elaborated by
 Yosys, because Icarus 13 does not compile the RTL's SystemVerilog (see the
 xprop row). Open items, with figures, are listed in `signoff/pending`.
+`make ci` passed all twelve steps from a fresh clone at commit a7db5ac,
+and `make handoff` builds and reads back the views of both levels
+(runs/top_closure.rst, section 9).
 
 Figures below name their runs. Power, IR drop and the SRAM timing rest on
 the abstract SRAM models and the estimated SRAM power, so they are
