@@ -37,23 +37,25 @@ timing, power and IR drop) are estimates.
 
 The block is a rectangle with a notch in the middle of its east edge. The
 notch holds the safety island's lockstep core, which the chip places
-there. The following table gives the outline at RTL freeze (Implementation,
-section 5.4). Coordinates are in um from the block's south-west corner.
+there. The following table gives the top's outline for routing
+(Implementation, section 5.5). Coordinates are in um from the block's
+south-west corner.
 
 .. table:: Outline
 
    ======================  ====================================================
    Item                    Figure
    ======================  ====================================================
-   Die                     438.912 x 200.880 um, 2.18:1
-   Notch                   x 351.108 to 438.912, y 80.46 to 120.42
-   Spine                   y 80.46 to 120.42, from x 62.208 to the notch
+   Die                     442.584 x 203.040 um, 2.18:1
+   Notch                   x 354.078 to 442.584, y 81.27 to 121.77
+   Spine                   y 79.38 to 123.66, from x 66.960 to the die's east
+                           edge, the notch in its middle
    Tile                    181.440 x 78.300 um, four instances
-   u_tile_nw               R0 at (62.208, 120.42)
-   u_tile_sw               MX at (62.208, 2.16)
-   u_tile_ne               R0 at (255.312, 120.42)
-   u_tile_se               MX at (255.312, 2.16)
-   West strip              x 0 to 62.208, the four scan RAMs and the port logic
+   u_tile_nw               R0 at (66.960, 123.66)
+   u_tile_sw               MX at (66.960, 1.08)
+   u_tile_ne               R0 at (260.064, 123.66)
+   u_tile_se               MX at (260.064, 1.08)
+   West strip              x 0 to 66.960, the four scan RAMs and the port logic
    ======================  ====================================================
 
 The block has no cell, wire or via in the notch and no pin on its edges,
@@ -84,13 +86,13 @@ was measured on its routed database (``make bus-report``).
    Pins                                  Count  y on this outline    y, reference run
                                                 (um)                 (um)
    ====================================  =====  ===================  ===================
-   s_axis_tdata[0:63], tvalid, tlast,    67     85.904 to 94.352     93.46 to 101.90
+   s_axis_tdata[0:63], tvalid, tlast,    67     86.992 to 95.440     93.46 to 101.90
    tready
-   clk                                   1      94.864               102.42
-   clk_lite                              1      95.376               102.93
-   rst_n                                 1      95.888               103.44
-   s_axil_* (AXI4-Lite order), irq       101    96.400 to 109.200    103.95 to 116.75
-   scan_en, scan_mode, scan_in[0:19],    42     109.712 to 114.960   117.26 to 122.51
+   clk                                   1      95.952               102.42
+   clk_lite                              1      96.464               102.93
+   rst_n                                 1      96.976               103.44
+   s_axil_* (AXI4-Lite order), irq       101    97.488 to 110.288    103.95 to 116.75
+   scan_en, scan_mode, scan_in[0:19],    42     110.800 to 116.048   117.26 to 122.51
    scan_out[0:19]
    ====================================  =====  ===================  ===================
 

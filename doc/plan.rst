@@ -300,6 +300,46 @@ The first routed outline (tile 168.048 x 84.240 um, die 412.128 x
 216.000 um) came out at 1.91:1, because the three-walker tile was taller
 than the first cut. It was replaced by the one above.
 
+5.5 Top outline for routing
+---------------------------
+
+The tile of section 5.4 stands unchanged. On the die of that table the
+spine was a fifth of the height (39.96 um) and the top's cells filled 64%
+of its rows after the clock trees, with 85 to 90% in the 10 um windows of
+the result merge's FIFO registers and of the solver; detailed routing did
+not converge there. The top therefore draws its spine taller than the
+notch, from the die's edge margins and a slightly taller die:
+
+- the tiles stand 1.08 um inside the north, south and east die edges, in
+  place of 2.16 um;
+- the spine is 44.28 um (164 rows) tall; the notch stays a fifth of the
+  die's height, centred on the spine, and the spine's rows run on for
+  1.89 um above and below it;
+- the west strip is 67 um wide, which keeps the die at 2.18:1, and the
+  channel between the RAM columns takes the extra width (29 um).
+
+.. table:: Top outline for routing
+
+   =======================  ==================================================
+   Item                     Value
+   =======================  ==================================================
+   Die                      442.584 x 203.040 um (89,862 um2, 2.18:1)
+   Notch                    x 354.078 to 442.584, y 81.27 to 121.77
+                            (0.200 of the width, 0.199 of the height)
+   Spine                    y 79.38 to 123.66
+   u_tile_nw                R0 at (66.960, 123.66)
+   u_tile_sw                MX at (66.960, 1.08)
+   u_tile_ne                R0 at (260.064, 123.66)
+   u_tile_se                MX at (260.064, 1.08)
+   Channel, west to east    11.664 um
+   West strip               x 0 to 66.96
+   =======================  ==================================================
+
+The die stays within the locked die area (86,300 to 91,700 um2). The
+tile's floorplan script still derives its width from the outline of
+section 5.4 (a 62 um strip, 2.16 um margins and the spine a fifth of the
+height); the tile was not drawn again for the top's change.
+
 6 Power
 =======
 

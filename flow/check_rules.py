@@ -394,11 +394,14 @@ def check_channels():
     if top <= bottom:
         rule("spine empty span", False, "the tile rows overlap by %.2f um" % um(bottom - top))
         return
+    # The spine ends at the notch, which stands in its middle; the rows
+    # that run on above and below the notch are not part of it
     west = min(box.xMin() for box in tiles.values())
     east = max(box.xMax() for box in tiles.values())
+    middle = (bottom + top) // 2
     for obstruction in block.getBlockages():
         box = obstruction.getBBox()
-        if box.yMin() <= bottom + dbu and box.yMax() >= top - dbu:
+        if box.yMin() <= middle <= box.yMax():
             east = min(east, box.xMin())
     placed = [inst.getBBox() for inst in standard_cells()
               if inst.isPlaced() and not inst.getMaster().isEndCap()

@@ -312,3 +312,25 @@ were run on a good and on a bad database.
 
 The widened notch was made by a scratch script that replaced the notch's
 placement blockage on a copy of the database.
+
+11 Spine empty span on the taller spine
+=======================================
+
+On the top outline for routing (Implementation, section 5.5) the notch
+is shorter than the spine, and the rows of the spine run on above and
+below it. The rule that no band of the spine is left empty over more
+than a plain channel (12 um) had ended the spine only at a blockage that
+spans its whole height; it then failed on the 1.89 um rows beside the
+notch, which hold no cells. It now ends the spine at the blockage that
+stands in the spine's middle. It was run on two placed databases of the
+taller spine:
+
+.. table:: Spine empty span on two placements
+
+   ================================================  ==============================================
+   Database                                          Result
+   ================================================  ==============================================
+   three spine fences, merge and accumulator in one  PASS, widest empty span 2.16 um
+   four spine fences, the merge's fence 1.4 times    FAIL, widest empty span 44.28 um at x 83 um:
+   its share (a trial, not kept)                     the placer left x 79 to 100 um empty
+   ================================================  ==============================================

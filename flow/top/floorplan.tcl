@@ -37,25 +37,37 @@ set ram_height  [ord::dbu_to_microns [$ram_master getHeight]]
 set row_pair    0.54
 set x_step      0.432
 
-# The spine is the middle fifth of the height: two tile rows and their
-# edge margins fill the other four fifths.
-set edge_margin  [snap 2.2 $row_pair]
+# The tiles stand 1.08 um (two rows) inside the north and south die
+# edges. The spine between the tile rows is 44.28 um (164 rows) tall,
+# taller than the notch: at 39.96 um, a fifth of the height, the top's
+# cells filled 64% of its rows after the trees, with 85 to 90% in the 10 um
+# windows of the result merge's FIFO registers and of the solver, and
+# detailed routing did not converge there (85,793 violations after its
+# first iteration). The notch stays a fifth of the die's height, centred
+# on the spine, and the spine's rows run on above and below it.
+set edge_margin  [snap 1.08 $row_pair]
 set tile_south_y $edge_margin
 set spine_bottom [snap [expr {$tile_south_y + $tile_height}] 0.001]
-set spine_height [snap [expr {(2 * $tile_height + 2 * $edge_margin) / 4.0}] $row_pair]
+set spine_height [snap 44.28 $row_pair]
 set spine_top    [snap [expr {$spine_bottom + $spine_height}] 0.001]
 set tile_north_y $spine_top
 set die_height   [snap [expr {$spine_top + $tile_height + $edge_margin}] 0.001]
 
-# West strip, then the west pair, at most a plain channel, the east pair
-set strip_width   62.0
+# West strip, then the west pair, at most a plain channel, the east pair.
+# The strip is as wide as the die's 2.2:1 allows within the locked die
+# area; the room goes to the channel between the RAM columns.
+set strip_width   67.0
 set channel_limit 12.0
 set tile_west_x   [snap $strip_width $x_step]
 set tile_east_x   [snap_down [expr {$tile_west_x + $tile_width + $channel_limit}] $x_step]
 set die_width     [snap [expr {$tile_east_x + $tile_width + $edge_margin}] 0.001]
 
-# Notch: the east fifth of the width over the spine
-set notch_x [snap [expr {$die_width * 4.0 / 5.0}] 0.054]
+# Notch: the east fifth of the width, a fifth of the height tall (whole
+# rows), centred on the spine
+set notch_x      [snap [expr {$die_width * 4.0 / 5.0}] 0.054]
+set notch_height [snap [expr {$die_height / 5.0}] 0.27]
+set notch_y0     [snap [expr {($spine_bottom + $spine_top - $notch_height) / 2.0}] 0.27]
+set notch_y1     [expr {$notch_y0 + $notch_height}]
 
 # Rows leave out the notch and keep 0.54 um clear of the die edge
 set core_margin   0.540
@@ -64,8 +76,8 @@ set core_y0       $core_margin
 set core_x1       [expr {$die_width - $core_margin}]
 set core_y1       [expr {$die_height - $core_margin}]
 set notch_core_x  [expr {$notch_x - $core_margin}]
-set notch_core_y0 [expr {$spine_bottom - $core_margin}]
-set notch_core_y1 [expr {$spine_top + $core_margin}]
+set notch_core_y0 [expr {$notch_y0 - $core_margin}]
+set notch_core_y1 [expr {$notch_y1 + $core_margin}]
 
 initialize_floorplan \
   -site      $site_name \
@@ -76,21 +88,21 @@ initialize_floorplan \
     $core_x1 $notch_core_y1  $core_x1 $core_y1  $core_x0 $core_y1]
 source $platform_dir/openRoad/make_tracks.tcl
 
-puts [format "floorplan: die %.3f x %.3f um (%.2f:1), spine y %.3f to %.3f, notch x %.3f to %.3f" \
-  $die_width $die_height [expr {$die_width / $die_height}] $spine_bottom $spine_top \
-  $notch_x $die_width]
+puts [format "floorplan: die %.3f x %.3f um (%.2f:1, %.1f um2), spine y %.3f to %.3f, notch x %.3f to %.3f, y %.3f to %.3f" \
+  $die_width $die_height [expr {$die_width / $die_height}] [expr {$die_width * $die_height}] \
+  $spine_bottom $spine_top $notch_x $die_width $notch_y0 $notch_y1]
 
 # ---------------------------------------------------------------------------
 # Notch: hard blockage on every layer
 # ---------------------------------------------------------------------------
 
-set notch_box [list $notch_x $spine_bottom $die_width $spine_top]
+set notch_box [list $notch_x $notch_y0 $die_width $notch_y1]
 create_blockage -region $notch_box
 foreach layer [$tech getLayers] {
   if {[$layer getType] ni {ROUTING CUT}} continue
   odb::dbObstruction_create $block $layer \
-    [ord::microns_to_dbu $notch_x] [ord::microns_to_dbu $spine_bottom] \
-    [ord::microns_to_dbu $die_width] [ord::microns_to_dbu $spine_top]
+    [ord::microns_to_dbu $notch_x] [ord::microns_to_dbu $notch_y0] \
+    [ord::microns_to_dbu $die_width] [ord::microns_to_dbu $notch_y1]
 }
 
 # ---------------------------------------------------------------------------
@@ -119,7 +131,10 @@ puts [format "floorplan: channel between west and east tiles %.3f um" \
 
 # RAM k (k = j[10:9] of the point index) goes to column k / 2, row k % 2.
 # The left column is mirrored so that both pin edges face the channel.
-set ram_channel  24.0
+# The columns stand 2.3 um inside the strip's edges; the channel between
+# them takes the rest of the strip.
+set ram_edge     2.3
+set ram_channel  [expr {$strip_width - 2 * $ram_width - 2 * $ram_edge}]
 set ram_left_x   [snap [expr {($strip_width - 2 * $ram_width - $ram_channel) / 2.0}] 0.048]
 set ram_right_x  [snap [expr {$ram_left_x + $ram_width + $ram_channel}] 0.048]
 # The two RAMs of a column stand 12 um apart at the spine's height, so

@@ -99,6 +99,14 @@ repair_tie_fanout -separation 2 [join $tie_high /]
 # solver buffer failed so, DPL-0036, on the first placement of the
 # 2.18:1 outline)
 set legal_reach {1000 200}
+
+# Legalization keeps the placer's site of padding either side of each
+# cell. Repair's buffers and upsized cells land among their loads, and on
+# the 2.18:1 outline they raised the result merge's FIFO registers and the
+# solver from the placer's 60% to 75 to 87% in 10 um windows; with the
+# padding the legalizer moves them into the neighbouring rows instead.
+# The trees' stage takes it off again.
+set_placement_padding -global -left 1 -right 1
 detailed_placement -max_displacement $legal_reach
 
 # Setup repair against placement parasitics. The solver's carry chains,
