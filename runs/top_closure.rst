@@ -360,3 +360,62 @@ top's views are of a dirty route and are not for hand-off.
 (the tile's flow to placement on the new outline, early sign-off of both
 levels, the rule check, and quick, coverage and mutant runs of both
 levels on the new bench).
+
+10 Static drop: where it lies
+=============================
+
+``flow/top/ir_breakdown.tcl`` runs OpenROAD's static analysis on the
+top's grid (pdn.odb of the outline for routing, Implementation section
+5.5) with sign-off's resistances and bump sources, the tiles drawing
+61.7 mW and the scan RAMs 8.6 mW each (their sign-off power), and no
+cell current. It reproduces sign-off's figures of the dirty pass within
+0.05 points (2.70% against 2.65% on VDD, 2.99% against 2.97% on VSS).
+Made nearly lossless in turn, the mesh (M8, V8, M9) and then everything
+from V5 up leave the rest of the drop:
+
+.. table:: Worst drop by layer group, tiles and RAMs only (mV)
+
+   ======  =====  ===============  ===================  ==============
+   Net     all    mesh (M8 to M9)  stacks (V5 to V7,    M5 and below
+                                   M6, M7)
+   ======  =====  ===============  ===================  ==============
+   VDD     18.9   3.6              7.0                  8.3
+   VSS     20.9   1.9              3.7                  15.3
+   ======  =====  ===============  ===================  ==============
+
+The worst node is each tile's own. The analysis joins a tile's current
+to each of its M5 strap pins at the strap's middle, and the largest
+currents of sign-off's own report (ir/VDD.current.csv of the dirty pass)
+are the 17 strap segments a tile and net between that point and the top's
+nearest via stack, 5.0 mA each: on VDD 0.76 um of a 0.216 um strap at
+0.463 ohm per square, 1.6 ohm and 8 mV. On VSS the point is joined to the
+far end of the stack above the middle (2.24 um) and to the stack below
+(4.04 um), which is why VSS drops more than VDD.
+
+The M8 straps' phase was then moved in steps against the tile straps'
+middle (a scratch copy of the grid script; the flow's grid unchanged):
+
+.. table:: Worst drop against the M8 phase (mV, tiles and RAMs only)
+
+   ==================================  =====  =====
+   VDD strap from the middle (um)      VDD    VSS
+   ==================================  =====  =====
+   -5.5 to -3.5                        22.4   17.7
+   -4.5 to -2.5                        21.9   8.5
+   -3.5 to -1.5                        19.9   8.5
+   -2.5 to -0.5 (the flow's)           18.9   20.9
+   -2.0 to 0.0                         12.2   21.6
+   -1.5 to +0.5                        9.5    21.7
+   ==================================  =====  =====
+
+A net drops about 9 mV where its 2 um M8 strap, with its 36-cut stack,
+covers the tile straps' middle, and 18 to 22 mV elsewhere. The VDD and
+VSS straps of one tile row cannot both cover the same line, and the tile's
+VDD and VSS straps have the same middle (both span y 1.07 to 78.31 um of
+the tile), so no phase of the top's grid passes both nets. A narrow strap
+or an M7 stub with a small stack at the middle gives fewer cuts (11.8 ohm
+each on V5) and no gain. The cure lies in the tile's strap pins: VDD and
+VSS straps of different spans, so that their middles lie apart and each
+net's M8 strap can cover its own, or wider straps with more cuts. Both
+change the tile and take it through its flow and sign-off again; they
+were not done in this round, and the ir row stays open.
