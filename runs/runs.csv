@@ -65,3 +65,8 @@ icp_top,grt,-194.9,-598.2,-75.4,0,,9478.2,ea87c75,744
 icp_top,route,-194.9,-598.2,-75.4,,53196,9478.2,ea87c75,1750
 icp_top,eco,-104.7,-1127.8,-70.3,,53196,9478.2,ea87c75,90
 icp_top,final,-104.7,-1127.8,-70.3,,53196,9478.2,ea87c75,170
+icp_top,floorplan,,,,,,7583.2,5209628,13
+icp_top,place,-99.4,-689.2,7.2,,,8851.4,5209628,574
+icp_top,cts,-6.3,-6.3,8.9,,,9330.4,5209628,308
+icp_top,grt,-42.9,-274.0,-18.6,0,,9381.6,5209628,247
+icp_top,route,-42.9,-274.0,-18.6,,4516,9381.6,5209628,12900

@@ -419,3 +419,88 @@ VSS straps of different spans, so that their middles lie apart and each
 net's M8 strap can cover its own, or wider straps with more cuts. Both
 change the tile and take it through its flow and sign-off again; they
 were not done in this round, and the ir row stays open.
+
+11 The taller spine: placement to detailed routing
+==================================================
+
+The outline for routing (Implementation, section 5.5; flow of commit
+5209628) gives the spine 44.28 um in place of 39.96 um, from the die's
+edge margins and a die 2.2 um taller, with the die still 2.18:1 and the
+notch a fifth of each side. Placement's legalization also keeps the
+placer's site of padding either side of each cell (a scratch run on a
+placed database showed that the legalizer applies the padding: with three
+sites, 31,813 of 55,048 instances moved). The stages ran to detailed
+routing in a trial build; the run table holds their rows.
+
+.. table:: Cell area in 10 um windows of the spine (um2 of cells and taps per 100 um2)
+
+   ==========================  =====================  ======================
+   Database                    39.96 um spine          44.28 um spine
+                               (flow of e43ece4)      (flow of 5209628)
+   ==========================  =====================  ======================
+   after the trees' repair     mean 63.7, max 90,     mean 60.1, max 84,
+   (global route stage)        14 windows over 75%    5 windows over 75%
+   ==========================  =====================  ======================
+
+.. table:: Stages of the top on the taller spine (flow figures)
+
+   ==========  ============  ==========  ==========  ========  ==========  ========
+   Stage       setup         TNS         hold        overflow  violations  wall
+   ==========  ============  ==========  ==========  ========  ==========  ========
+   place       -99.4 ps      -689.2 ps   +7.2 ps                           574 s
+   trees       -6.3 ps       -6.3 ps     +8.9 ps                           308 s
+   global      -42.9 ps      -274.0 ps   -18.6 ps    0                     247 s
+   ==========  ============  ==========  ==========  ========  ==========  ========
+
+Against the 39.96 um spine the global route after repair came out at
+-42.9 ps setup and -18.6 ps hold in place of -194.9 ps and -75.4 ps. The
+worst setup path after placement is the solver's program counter through
+its ROM decode (45 cells of logic), which the trees' repair brought to
+-6.3 ps. The congestion picture of this global route is
+runs/icp_top_grt_congestion.png.
+
+Detailed routing ran with twelve threads and no end iteration:
+
+.. table:: Detailed routing on the taller spine
+
+   =========  ==========  ======
+   Iteration  violations  wall
+   =========  ==========  ======
+   0          56,117      18 min
+   1          23,893      27 min
+   2          20,561      26 min
+   3          8,554       33 min
+   4          6,481       29 min
+   5          5,524       28 min
+   6          4,713       26 min
+   7          4,516       26 min
+   =========  ==========  ======
+
+The first iteration counted 35% fewer violations than on the 39.96 um
+spine (85,793), and from the fifth iteration on nearly all that remained
+lay at the result merge: after iteration 5, 5,400 of 5,524 markers stood
+between x 90 and 140 um, the rest of the die was clean. The nets in those
+markers are the merge's own (4,316), top-level buffer nets (2,128), the 32 gated clock branches of the merge's FIFO
+entries and their trees (2,316), and the merged result bus (444); the
+layers are M3 (1,609), M4 (1,342) and M2 (1,094). In that span the FIFO
+registers alone cover 38% of the rows (506 um2 of the 1,328 um2 between
+x 100 and 130 um), the scan-enable tree's buffers 4.7%, and the span holds
+66.7% in all, with 340 clock cells (global route stage's database). The
+count fell by 4% in the seventh iteration, so the run would not end in
+the session; it was left running until the session's end and wrote no
+database.
+
+A trial that gave the merge its own fence at 1.4 times its share of the
+spine (36% full) was placed and not kept: the placer packed the merge's
+cells into x 110 to 135 um at 70 to 84% and left x 79 to 100 um empty (the
+spine rule failed on it, runs/own_checks_seen_failing.rst, section 11). A
+second trial padded the merge's registers by four sites at legalization
+and gave the same placement as without; the instance list it passed was
+not checked, so the trial shows nothing.
+
+Next for the merge: spread its FIFO registers before the trees, so that no
+10 um window of the merge holds more than about 60% after them, by a fence
+as full as the others with the placer's routability inflation raised, or
+by legalizing the merge's registers with padding given through a checked
+instance list; and build each gated branch's tree with fewer buffers
+(340 clock cells stand between x 100 and 130 um).

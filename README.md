@@ -12,42 +12,43 @@ corner, as a top level `icp_top` with four instances of the tile `icp_tile`.
 
 ## Status
 
-The design is **not signed off**. The tile is signed off on the
-specification's outline; the top is routed only as a dirty pass on it.
+The design is **not signed off**. The tile is signed off; the top is not
+routed clean.
 
-The outline was redrawn for the specification's aspect (doc/plan.rst,
-section 5.4; runs/top_closure.rst, section 1). The tile's width is now
-derived from the die's 2.2:1, so the tile is 181.440 x 78.300 um and the
-die 438.912 x 200.880 um (2.18:1) with the notch 87.804 x 39.960 um. The
-floorplan rule check judges the aspect and the notch.
+The tile's whole `signoff run` gave **SIGNOFF PASS** (28 checks) at
+commit 613060e: 181.440 x 78.300 um, setup +4.6 ps, hold +6.2 ps, 61.7 mW
+(estimate); the figures are in runs/signoff.csv. Its GDS, abstract and
+per-corner timing views are built by make (runs/icp_tile_final.png).
 
-The tile's whole `signoff run` gave **SIGNOFF PASS** (28 checks) on the
-new outline at commit 613060e, with setup +4.6 ps, hold +6.2 ps and
-61.7 mW (estimate); the figures are recorded in runs/signoff.csv. Its GDS,
-abstract and per-corner timing views are built by make
-(runs/icp_tile_final.png).
+The top's outline for routing (doc/plan.rst, section 5.5) gives the spine
+44.28 um in place of a fifth of the height, from the die's edge margins
+and a slightly taller die: 442.584 x 203.040 um, 2.18:1, the notch a fifth
+of each side and centred on the spine; the floorplan rules pass on it. On
+the flow of commit 5209628 the trees' repair reached -6.3 ps setup and
+global routing ended with no overflow at -42.9 ps setup and -18.6 ps
+hold (from -194.9 and -75.4 ps on the 39.96 um spine). Detailed routing
+fell from 56,117 violations after its first iteration to 4,516 after its
+eighth and then stalled at the result merge, where nearly all that
+remain lie: the merge's FIFO registers fill 38% of the rows there and the
+span 66.7% (runs/top_closure.rst, section 11). That route did not finish
+within the session, so the top's last routed database and sign-off
+figures are still those of the dirty pass on the 39.96 um spine (flow of
+commit e43ece4, runs/top_closure.rst, sections 7 and 8: 22 checks
+passed; routing, drc, lvs, slack, electrical, clocks, ir and record open
+in `signoff/pending`).
 
-The top was built on the new outline from the flow of commit e43ece4.
-Global routing left no overflow before or after repair, but detailed
-routing did not converge: its first iteration counted 85,793 violations
-(53,196 in its report), 23,000 of them at the result merge (x 80 to
-140 um) and most of the rest at the solver, so it was stopped there to
-leave time for the sign-off run. The top's whole `signoff run` on that pass (SIGNOFF FAIL) passed 22 checks, among them rtl (9,000 registers proved against the RTL), equiv, structure, crossings, bench, gatesim 22 of 22, coverage, mutants 27 of 30 and 19 of 20, power (291.8 mW, estimate) and the die area goal. Its only failure outside `signoff/pending` was that pending row of the levels check, which had nothing left to cover, and is now removed. Routing, drc, lvs, slack, electrical, clocks (port skew), ir and record stay open with their figures in `signoff/pending`; flat timing and the clock balance check fail on the same route, and the scan shift, port budget, SLVT, bus and floorplan checks pass.
-
-Fixed at their causes this round, each with a record in
-runs/top_closure.rst: the solver's program counter merged into its ROM by
-synthesis (the rtl check's 82 registers, now all proved), leaf clock
-buffers left on H-tree branch points up to 90 um from their registers
-(the register clock slew, which now passes), and ten M2 pin stubs lost
-from the GDS by KLayout's DEF reader. The static drop fell from 4.17% to
-2.97% on VSS with the M8 straps phased to the tiles' straps and the bumps
-moved out of the notch, but VDD stayed at 2.65% and its cause is not yet
-found. The four-state reset simulation runs on the RTL as elaborated by
-Yosys, because Icarus 13 does not compile the RTL's SystemVerilog (see the
-xprop row). Open items, with figures, are listed in `signoff/pending`.
-`make ci` passed all twelve steps from a fresh clone at commit a7db5ac,
-and `make handoff` builds and reads back the views of both levels
-(runs/top_closure.rst, section 9).
+The cause of the top's static drop is found (runs/top_closure.rst,
+section 10): the analysis joins each tile's current to its M5 strap pins
+at their middle, and 8 mV on VDD and 15 mV on VSS lie in the tile's thin
+straps between that point and the top's via stack. A net passes only
+where its M8 strap covers the straps' middle, which VDD and VSS cannot
+both do while the tile's VDD and VSS straps share one middle; the cure is
+in the tile's strap pins and is not yet built. The four-state reset
+simulation runs on the RTL as elaborated by Yosys, because Icarus 13 does
+not compile the RTL's SystemVerilog (see the xprop row). `make ci` passed
+all twelve steps from a fresh clone at commit a7db5ac, and `make handoff`
+builds and reads back the views of both levels (runs/top_closure.rst,
+section 9, on the 39.96 um spine's dirty pass).
 
 Figures below name their runs. Power, IR drop and the SRAM timing rest on
 the abstract SRAM models and the estimated SRAM power, so they are
@@ -62,9 +63,9 @@ estimates.
 | Tile size | about 25,000 cells | 23,840 cells at synthesis (3 walkers) | runs/signoff.csv |
 | Top size | about 50,000 cells | 49,785 cells at synthesis, solver 21,400 | doc/plan.rst 2.1 |
 | Tile utilization | 52% at RTL freeze | 52.2% at placement | make check-rules-icp_tile |
-| Outline | about 2.2:1 with the east notch | 438.9 x 200.9 um, 2.18:1; notch 0.200 x 0.199 | make check-rules-icp_top |
+| Outline | about 2.2:1 with the east notch | 442.6 x 203.0 um, 2.18:1; notch 0.200 x 0.199 (outline for routing) | make check-rules-icp_top, flow of 5209628 |
 | Channels between tiles | at most 12 um | 11.66 um | make check-rules-icp_top |
-| Static IR drop | 0.5% tile, 2.0% top | tile passes sign-off's ir check (estimate); top 2.65% VDD, 2.97% VSS by sign-off (estimate, open) | tile sign-off, runs/top_closure.rst (flow of e43ece4) |
+| Static IR drop | 0.5% tile, 2.0% top | tile passes sign-off's ir check (estimate); top 2.65% VDD, 2.97% VSS by sign-off on the 39.96 um spine, 2.70% and 2.99% by flow/top/ir_breakdown.tcl on the outline for routing (estimates, open; cause found) | tile sign-off; runs/top_closure.rst, sections 8 and 10 (flows of e43ece4 and 5209628) |
 | SLVT share | at most 25% of cells | tile 0.7%, top 2.7% of cells (final netlists) | make check-slvt, flow of e43ece4 |
 | Clock balance | clk_lite within 30 ps of clk | clk_lite 10.2 ps slow, 28.4 ps fast before clk's mean; east tiles' registers 94 to 98 ps after it, against 33 ps (dirty route, open); register clock slew passes at TT, port skew 67.6 ps against 55.6 ps (open) | runs/top_closure.rst (flow of e43ece4) |
 | Bus latencies | broadcast 3, result 3, map write 5 | 2, 2 and 4 on every bit (RTL) | make check-bus-latency |
@@ -92,7 +93,7 @@ Verilog, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts in
 | `make ci` |the test command: lock, design, bench and coverage at both levels, mutants, the tile's flow through placement, early sign-off of both levels, the floorplan and scan rule check |
 | `make tile-place`, `make tile-handoff` | the tile through placement, or to GDS, LEF and Liberty (one corner a session) |
 | `make top-place`, `make top-cts`, `make top-grt`, `make top-route`, `make top-eco`, `make top-gds` | the top's stages on the tile's views; `top-grt` stops with its congestion report when the router's table shows overflow; `top-eco` repairs timing on a clean route |
-| `make signoff` | both levels rebuilt, `signoff run` on each and the project's own checks; today it does not end within a session, because the top's detailed routing does not converge, and `make signoff TOP_DRT_END_ITER=0` runs the dirty pass that runs/top_closure.rst records (flow of commit e43ece4) |
+| `make signoff` | both levels rebuilt, `signoff run` on each and the project's own checks; today it does not end within a session, because the top's detailed routing does not converge at the result merge (runs/top_closure.rst, section 11), and `make signoff TOP_DRT_END_ITER=0` runs a dirty pass such as the one that section 7 records |
 | `make handoff` | the hand-off views of both levels in build/handoff (GDS, LEF, Liberty at SS, TT and FF, Verilog, SPEF, SDC per mode and corner) and their read-back checks |
 | `make check-port-budgets`, `make bus-report`, `make check-bus-latency-final` | tile pin arrivals against the tile's port budgets on the routed top, each bus's wire by layer and any pass over a tile, the register count on the final netlists |
 | `make top-congestion-picture`, `make top-layout-picture` | the global route's congestion map and the routed top, as PNG in runs/ |
