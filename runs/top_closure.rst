@@ -496,11 +496,20 @@ cells into x 110 to 135 um at 70 to 84% and left x 79 to 100 um empty (the
 spine rule failed on it, runs/own_checks_seen_failing.rst, section 11). A
 second trial padded the merge's registers by four sites at legalization
 and gave the same placement as without; the instance list it passed was
-not checked, so the trial shows nothing.
+not checked, so the trial shows nothing. Scratch legalizations of the
+taller spine's placed database then settled it: with the flow's site of
+padding, a padding of four sites on the merge's 2,695 registers, or of
+three sites on every scan flop master, the span from x 100 to 130 um
+stayed at 59.5 to 59.7% of its rows; the legalizer moves cells along
+their rows and does not empty a 30 um span. The placer's routability
+mode inflated the merge and accumulator's fence by 0.0% in every round
+(the east fence by up to 3.9%): its congestion estimate does not see the
+merge's pin and via crowding on M2 to M4 that detailed routing meets.
 
-Next for the merge: spread its FIFO registers before the trees, so that no
-10 um window of the merge holds more than about 60% after them, by a fence
-as full as the others with the placer's routability inflation raised, or
-by legalizing the merge's registers with padding given through a checked
-instance list; and build each gated branch's tree with fewer buffers
-(340 clock cells stand between x 100 and 130 um).
+Next for the merge: bring the span below about 60% after the trees. The
+span held 59.6% after placement and 66.7% after the trees and their
+repair, with 340 clock cells for the 32 gated branches, so the trees are
+the first lever (fewer, larger leaf buffers on the gated branches, within
+the clock slew limit); the second is the placer, which only spreads the
+merge's registers where a fence leaves it no room, since its congestion
+estimate does not flag the merge.
