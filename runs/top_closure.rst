@@ -474,6 +474,7 @@ Detailed routing ran with twelve threads and no end iteration:
    5          5,524       28 min
    6          4,713       26 min
    7          4,516       26 min
+   8          4,241       26 min
    =========  ==========  ======
 
 The first iteration counted 35% fewer violations than on the 39.96 um
@@ -486,9 +487,9 @@ layers are M3 (1,609), M4 (1,342) and M2 (1,094). In that span the FIFO
 registers alone cover 38% of the rows (506 um2 of the 1,328 um2 between
 x 100 and 130 um), the scan-enable tree's buffers 4.7%, and the span holds
 66.7% in all, with 340 clock cells (global route stage's database). The
-count fell by 4% in the seventh iteration, so the run would not end in
-the session; it was left running until the session's end and wrote no
-database.
+count fell by 4% and 6% in the seventh and eighth iterations, so the run
+would not end in the session; it was stopped in its ninth iteration
+and wrote no database.
 
 A trial that gave the merge its own fence at 1.4 times its share of the
 spine (36% full) was placed and not kept: the placer packed the merge's
@@ -513,3 +514,11 @@ the first lever (fewer, larger leaf buffers on the gated branches, within
 the clock slew limit); the second is the placer, which only spreads the
 merge's registers where a fence leaves it no room, since its congestion
 estimate does not flag the merge.
+
+A trial of the trees' stage without the builder's dummy loads
+(``-dont_use_dummy_load``, a scratch copy of the flow) took the 886 dummy
+load cells out, 804 of them in the spine and 149 in the span from x 100 to
+130 um, where the clock cells fell from 340 to 191. The span's fill fell
+only from 66.7% to 66.0% (the dummy loads are small), and the global
+route after repair read -36.8 ps setup and -51.7 ps hold in place of
+-42.9 ps and -18.6 ps. It was not routed and is not in the flow.
