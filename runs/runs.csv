@@ -69,4 +69,4 @@ icp_top,floorplan,,,,,,7583.2,5209628,13
 icp_top,place,-99.4,-689.2,7.2,,,8851.4,5209628,574
 icp_top,cts,-6.3,-6.3,8.9,,,9330.4,5209628,308
 icp_top,grt,-42.9,-274.0,-18.6,0,,9381.6,5209628,247
-icp_top,route,-42.9,-274.0,-18.6,,4241,9381.6,5209628,14460
+icp_top,route,-42.9,-274.0,-18.6,,4241,9381.6,5209628,14800

@@ -27,8 +27,8 @@ of each side and centred on the spine; the floorplan rules pass on it. On
 the flow of commit 5209628 the trees' repair reached -6.3 ps setup and
 global routing ended with no overflow at -42.9 ps setup and -18.6 ps
 hold (from -194.9 and -75.4 ps on the 39.96 um spine). Detailed routing
-fell from 56,117 violations after its first iteration to 4,516 after its
-eighth and then stalled at the result merge, where nearly all that
+fell from 56,117 violations after its first iteration to 4,241 after its ninth
+and then stalled at the result merge, where nearly all that
 remain lie: the merge's FIFO registers fill 38% of the rows there and the
 span 66.7% (runs/top_closure.rst, section 11). That route did not finish
 within the session, so the top's last routed database and sign-off
