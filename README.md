@@ -46,7 +46,8 @@ both do while the tile's VDD and VSS straps share one middle; the cure is
 in the tile's strap pins and is not yet built. The four-state reset
 simulation runs on the RTL as elaborated by Yosys, because Icarus 13 does
 not compile the RTL's SystemVerilog (see the xprop row). `make ci` passed
-all twelve steps from a fresh clone at commit a7db5ac, and `make handoff`
+all twelve steps from a fresh clone at commit 2b226e5 (19 minutes, empty
+HOME), and `make handoff`
 builds and reads back the views of both levels (runs/top_closure.rst,
 section 9, on the 39.96 um spine's dirty pass).
 
