@@ -109,8 +109,12 @@ $(TOP)/route.hash: $(TOP_ROUTE_INPUTS) FORCE
 $(TOP)/route.odb: $(TOP)/route.hash
 	$(call run_stage,$(TOP)/route.log,$(TOP_ENV) TOP_DRT_END_ITER=$(TOP_DRT_END_ITER) $(OPENROAD) -no_init -no_splash -exit flow/top/route.tcl)
 
+# Parasitics of the routed database, extracted in a session of their own
+$(TOP)/route.spef: $(TOP)/route.odb flow/top/extract.tcl
+	$(call run_stage,$(TOP)/extract.log,$(TOP_ENV) $(OPENROAD) -no_init -no_splash -exit flow/top/extract.tcl)
+
 # Timing repair on the routed database, with extracted parasitics
-TOP_ECO_INPUTS := $(TOP)/route.odb flow/top/eco.tcl $(TOP_COMMON) $(TOP_SDC)
+TOP_ECO_INPUTS := $(TOP)/route.odb $(TOP)/route.spef flow/top/eco.tcl $(TOP_COMMON) $(TOP_SDC)
 
 $(TOP)/eco.hash: $(TOP_ECO_INPUTS) FORCE
 	$(call content_stamp,$(TOP_ECO_INPUTS),$(TOP_TILE_DIGEST))

@@ -22,15 +22,10 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_top_layer_adjustments
 set_global_routing_layer_adjustment M2-M5 0.20
 
-# Extracted parasitics, read back for every corner
-proc extract_and_read {path} {
-  global platform_dir
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $path
-  read_spef $path
-}
-
-extract_and_read $build_dir/eco_before.spef
+# Extracted parasitics of the routed database, from a session of its own
+# (extract.tcl): extraction in this session, ahead of detailed_route, makes
+# the router take every extracted wire for a new one
+read_spef $build_dir/route.spef
 lassign [stage_timing] setup_before tns_before hold_before
 puts [format "eco: routed and extracted, setup %.1f ps, TNS %.1f ps, hold %.1f ps" \
   $setup_before $tns_before $hold_before]
@@ -228,7 +223,10 @@ if {[llength $markers] > 0 || ($route_violations == 0 && ($setup_before < $setup
   global_route -end_incremental -allow_congestion
   detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1 -droute_end_iter 10
   global_connect
-  extract_and_read $build_dir/eco_after.spef
+  # After routing, extraction in this session is safe
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/eco_after.spef
+  read_spef $build_dir/eco_after.spef
 }
 
 set violations 0
