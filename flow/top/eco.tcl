@@ -17,7 +17,6 @@ set ::clock_tree_built 1
 read_constraints
 set_parasitic_model
 apply_dont_use
-unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_top_layer_adjustments
 set_global_routing_layer_adjustment M2-M5 0.20
@@ -31,10 +30,12 @@ puts [format "eco: routed and extracted, setup %.1f ps, TNS %.1f ps, hold %.1f p
   $setup_before $tns_before $hold_before]
 
 # Margins: hold keeps 5 ps, since flat timing has read hold inside a block
-# a few ps worse than the block alone; setup keeps 5 ps for the sign-off
-# extraction's differences
+# a few ps worse than the block alone. Setup keeps 15 ps: the nets that
+# are routed again come out longer than repair saw them, and with 5 ps
+# kept the first routed ECO read +5.2 ps by its own estimate and -14.1 ps
+# extracted (runs/top_closure.rst, section 17)
 set hold_margin 5
-set setup_margin 5
+set setup_margin 15
 
 # Repair waits for a nearly clean route: on a database that detailed
 # routing left with many violations, which a run known to be dirty writes,
@@ -151,11 +152,32 @@ if {[llength $markers] > 0 || ($route_violations == 0 && ($setup_before < $setup
     mend_route_markers $markers
     puts "eco: [llength $markers] routing markers, [dict size $mended_nets] nets routed again, [dict size $mirrored_cells] cells mirrored"
   }
+  # A first repair of slew and load on the extracted parasitics, as in the
+  # first routed ECO: without it, the timing repair that follows built its
+  # trees from the global routes and stopped the session (RSZ-0074, and a
+  # crash in the buffer removal's slew estimate)
   if {$electrical_before > 0} {
     repair_design
   }
+  unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
   repair_timing -hold -hold_margin $hold_margin
-  repair_timing -setup -setup_margin $setup_margin -max_passes 5
+  # No buffering in the setup repair: on the routed database, building a
+  # buffer tree from the global routes stopped the session (RSZ-0074, a
+  # solver net whose guides reached one of its three pins), and the first
+  # ECO's repair inserted no setup buffer anyway
+  repair_timing -setup -setup_margin $setup_margin -max_passes 5 -skip_buffering -skip_gate_cloning
+  if {$electrical_before > 0} {
+    # Slew and load are repaired again last, on placement estimates, which also
+    # cover the nets that the repair makes: against the extracted
+    # parasitics alone, the new nets read no wire, and the first routed
+    # ECO drove 134 um on a hold buffer (HB1xp67, 756 ps of slew). Hold
+    # buffers stay out of this repair, and a fifth is kept in hand for
+    # extraction. Timing repair after the estimate stopped with GRT-0703
+    # in the session, so it comes first.
+    set_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
+    estimate_parasitics -placement
+    repair_design -slew_margin 20 -cap_margin 20
+  }
 
   # Unchanged cells stay where they are; new and resized ones are legalized
   set locked {}
@@ -223,7 +245,10 @@ if {[llength $markers] > 0 || ($route_violations == 0 && ($setup_before < $setup
   global_route -end_incremental -allow_congestion
   detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1 -droute_end_iter 10
   global_connect
-  # After routing, extraction in this session is safe
+  # The database is written before extraction: extract_parasitics changes
+  # the wires as stored, and a database written after it makes a later
+  # detailed_route take every wire for a new one (section 17)
+  write_db $build_dir/eco.odb
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $build_dir/eco_after.spef
   read_spef $build_dir/eco_after.spef
@@ -242,4 +267,6 @@ puts [format "eco: setup %.1f ps, TNS %.1f ps, hold %.1f ps, %d nets routed agai
 lassign [utilization] cells rows
 write_stage_record eco [list eco [format %.1f $setup_wns] [format %.1f $setup_tns] \
   [format %.1f $hold_wns] {} $violations [format %.1f $cells]]
-write_db $build_dir/eco.odb
+if {$changed_nets == 0} {
+  write_db $build_dir/eco.odb
+}
