@@ -150,6 +150,7 @@ top-picture: $(TOP)/$(PICTURE_STAGE).odb
 # Picture of the routed top, every routing layer shown (the tile's
 # picture script serves both levels)
 top-layout-picture: $(TOP)/final.odb
+	rm -f runs/icp_top_final.png
 	$(TOP_ENV) PICTURE_STAGE=final PICTURE=runs/icp_top_final.png \
 	  xvfb-run -a -s "-screen 0 1920x1080x24" \
 	  $(OPENROAD) -gui -no_splash -exit flow/tile/picture.tcl > $(TOP)/layout_picture.log 2>&1

@@ -8,70 +8,80 @@ rigid update is solved by Horn's quaternion method with Jacobi rotations in
 32-bit fixed point. The block is built in ASAP7 for 900 MHz at the slow
 corner, as a top level `icp_top` with four instances of the tile `icp_tile`.
 
-![icp_top on the 2.18:1 outline, detailed routing stopped after its first iteration, flow of commit e43ece4 (runs/top_closure.rst)](runs/icp_top_final.png)
+![icp_top on the 2.18:1 outline, routed and through the ECO stage with 2 violations left, flow of commit 324fcfa (runs/top_closure.rst, section 18)](runs/icp_top_final.png)
 
 ## Status
 
-The design is **not signed off**. The tile is signed off; the top is not
-routed clean.
+The design is **not signed off**. The tile is signed off; the top is
+routed with 2 violations left and misses setup by 31.3 ps.
 
 The tile's whole `signoff run` gave **SIGNOFF PASS** (29 checks) at
-commit d8ce182: 181.440 x 78.300 um, setup +1.3 ps, hold +7.7 ps, 61.7 mW
-(estimate); the figures are in runs/signoff.csv. Its M5 strap pins are
-now 0.504 um wide (runs/top_closure.rst, section 13), and its bank clock
-trunk routes at double width and spacing. Its GDS, abstract and
-per-corner timing views are built by make (runs/icp_tile_final.png).
+commit d8ce182, and again on the same build in this work's last session
+(commit 324fcfa): 181.440 x 78.300 um, setup +1.3 ps, hold +7.7 ps,
+61.7 mW (estimate); the figures are in runs/signoff.csv. Its GDS,
+abstract and per-corner timing views are built by make
+(runs/icp_tile_final.png).
 
 The top's outline for routing (doc/plan.rst, section 5.5) gives the spine
-44.28 um in place of a fifth of the height, from the die's edge margins
-and a slightly taller die: 442.584 x 203.040 um, 2.18:1, the notch a fifth
-of each side and centred on the spine; the floorplan rules pass on it.
-The result merge's FIFO is placed as an array of entries by bits, in two
-columns (the west tiles' entries in the merge's west half, the east
-tiles' in its east half), and the whole design is placed again around
-it (runs/top_closure.rst, sections 14 to 16). On that flow (commit
-4149da2, the tile of commit d8ce182) placement reached -54.3 ps, the
-trees' repair +10.4 ps setup and +7.1 ps hold, and global routing ended
-with no overflow at -21.8 ps setup and -1.9 ps hold. Detailed routing
-then converged for the first time: 46,129, 15,968, 13,428, 1,768, 525,
-150 and 59 violations after iterations 0 to 6, and 45 after iteration 10.
-That run was killed for want of memory in iteration 11, so it wrote no
-database. Of its 45 markers, 40 are M3 spacing to a supply via stack, 33
-of them beside an SDFHx1's scan enable pin; the ECO stage now mirrors the
-cell nearest each marker and routes the marker nets again (section 16).
-A second run from the same global route, stopped after iteration 9,
-repeated those counts and wrote the database (45 violations). On it,
-extracted, the top read -65.4 ps setup and +3.0 ps hold with 43 slew and
-load violations. The ECO stage's repair closed these by its estimate,
-but its detailed routing took every net as unrouted (track assignment
-over 540,101 wires, 2.9 million violations in its first iteration) and
-was stopped, with the cause not yet found (section 16). The top's last
-sign-off figures are therefore still those of the dirty pass on the
-39.96 um spine (flow of commit e43ece4, runs/top_closure.rst, sections 7 and 8:
-22 checks passed; routing, drc, lvs, slack, electrical, clocks, ir and
-record open in `signoff/pending`).
+44.28 um in place of a fifth of the height: 442.584 x 203.040 um, 2.18:1,
+the notch a fifth of each side and centred on the spine; the floorplan
+rules pass on it. The result merge's FIFO is placed as an array in two
+columns and the design placed again around it (runs/top_closure.rst,
+sections 14 to 16). On that flow (commit 4149da2) global routing ends
+with no overflow, and detailed routing reaches 45 violations in ten
+iterations; its stubborn-tile passes then needed more than 33 GB on this
+machine, so the route stage is stopped after iteration 9
+(`TOP_DRT_END_ITER=9`). The ECO stage (commit 324fcfa, sections 17 and
+18) reads the route's parasitics from a session of their own (extraction
+in the routing session made the router take every wire for a new one),
+mirrors the cells at the markers, repairs slew, hold and setup, and
+routes the 1,684 changed nets again. The picture above is that routed
+top.
 
-The cause of the top's static drop is found (runs/top_closure.rst,
-section 10): the analysis joins each tile's current to its M5 strap pins
-at their middle, and 8 mV on VDD and 15 mV on VSS lay in the tile's
-0.216 um straps between that point and the top's via stack. The tile's
-straps are now 0.504 um wide; flow/top/ir_breakdown.tcl put the drop at
-7.7 mV on VDD and 6.9 mV on VSS (1.10% and 0.99%) with pins of that width
-(estimate, section 13), but sign-off has not yet read it on a routed top.
+The top's whole `signoff run` on it (commit 324fcfa, runs/top_closure.rst,
+section 19) gave SIGNOFF FAIL with five items open, each a row of
+`signoff/pending`:
+
+- routing: 2 M3 spacing markers between a `scan_en` gain-tree leaf and
+  the VSS via stack;
+- slack: setup -31.3 ps at SS (4 endpoints, TNS -52.1 ps), the
+  synchronous reset's gain tree (six BUFx24 in series) into the
+  accumulator's pipeline clock gate enable, then -15.8 ps in the solver's
+  decoder; hold passes (+4.6 ps);
+- electrical: one pin at 0.3237 ns of slew against 0.32 ns;
+- record: no top row in runs/signoff.csv, since the top has not passed.
+
+DRC is open too: 125 markers of M6's maximum width at the tiles' via
+stacks where the M8 straps cross the tiles' edges, cause not yet found
+(section 19). LVS, clocks (port skew and clock slew), IR
+drop (1.10% on VDD, 0.99% on VSS against 2.0%, estimate), equivalence,
+the RTL proof, gate-level simulation, power and the rest pass, and their
+rows have left `signoff/pending`. The project's own checks on the same
+build pass except flat timing, which agrees with sign-off (-31.3 ps setup
+at SS; hold +6.0 ps at SS and +4.9 ps at FF): scan shift through all 20
+top chains and the tile's, clock balance, SLVT share, tile port budgets
+on the routed top, the bus report and the floorplan and scan rules on
+the final database.
+
+Not yet done: a second ECO round for the last two markers and the
+setup misses, whose cause is the reset fan-out into a clock gate's
+enable (a placement-stage change); `make signoff` with the default
+settings, which needs the route to converge within this machine's
+memory; the top's hand-off views on the new tile and release 1.0.
 
 The four-state reset simulation runs on the RTL as elaborated by Yosys,
 because Icarus 13 does not compile the RTL's SystemVerilog (see the xprop
 row). `make ci` passed all twelve steps from a fresh clone at commit
-7becad6 (28 minutes, empty HOME, beside the top's detailed routing).
-`make handoff` builds and reads back the views of both levels
-(runs/top_closure.rst, section 9, on the 39.96 um spine's dirty pass); the
-top's views have not been built again on the new tile.
+324fcfa (26 minutes, empty HOME). `make handoff` builds and reads back
+the views of both levels (runs/top_closure.rst, section 9, on the
+earlier dirty pass); the top's views have not been built again on the
+new tile.
 
 Sign-off's mutant runs on the current benches caught 28 of 30 mutants
 and 20 of 20 in control logic at the top, and 29 of 30 and 19 of 20 at
-the tile, where the tile's own bench is now an extra sign-off bench and
-kills the result queue's write pointer mutant. Every survivor left is
-argued equivalent in runs/bench_mutants.rst (sections 4 to 6).
+the tile, where the tile's own bench is an extra sign-off bench. Every
+survivor left is argued equivalent in runs/bench_mutants.rst (sections 4
+to 6).
 
 Figures below name their runs. Power, IR drop and the SRAM timing rest on
 the abstract SRAM models and the estimated SRAM power, so they are
@@ -80,7 +90,7 @@ estimates.
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Core clock | 900 MHz at SS with 5% OCV | tile +1.3 ps setup, +7.7 ps hold (sign-off, routed, extracted) | runs/signoff.csv (tile, commit d8ce182) |
-| | | top -104.7 ps setup, -57.7 ps hold at SS and -74.0 ps at FF on the dirty route, no ECO (sign-off and flat timing agree; open) | runs/top_closure.rst (flow of e43ece4) |
+| | | top -31.3 ps setup (4 endpoints, open), hold +4.6 ps, on the routed top after the ECO; flat timing -31.3 ps setup, hold +6.0 ps at SS and +4.9 ps at FF | top sign-off and make check-flat-timing, runs/top_closure.rst, sections 18 and 19 (flow of 324fcfa) |
 | Throughput | at most 12 cycles per correspondence | 11.04 (bench workload, 2,048 x 2,048, visit limit 32) | tile sign-off bench, commit d8ce182 |
 | Solve | at most 4,000 cycles | 3,450 cycles | tile sign-off bench, commit d8ce182 |
 | Tile size | about 25,000 cells | 23,840 cells at synthesis (3 walkers) | runs/signoff.csv |
@@ -88,11 +98,11 @@ estimates.
 | Tile utilization | 52% at RTL freeze | 52.2% at placement | make check-rules-icp_tile |
 | Outline | about 2.2:1 with the east notch | 442.6 x 203.0 um, 2.18:1; notch 0.200 x 0.199 (outline for routing) | make check-rules-icp_top, flow of 5209628 |
 | Channels between tiles | at most 12 um | 11.66 um | make check-rules-icp_top |
-| Static IR drop | 0.5% tile, 2.0% top | tile passes sign-off's ir check (estimate); top 2.65% VDD, 2.97% VSS by sign-off on the 39.96 um spine with 0.216 um tile straps; 1.10% and 0.99% by flow/top/ir_breakdown.tcl with 0.504 um strap pins (estimates, open until sign-off reads a routed top) | tile sign-off (commit d8ce182); runs/top_closure.rst, sections 8, 10 and 13 |
-| SLVT share | at most 25% of cells | tile 0.7%, top 2.7% of cells (final netlists) | make check-slvt, flow of e43ece4 |
-| Clock balance | clk_lite within 30 ps of clk | clk_lite 10.2 ps slow, 28.4 ps fast before clk's mean; east tiles' registers 94 to 98 ps after it, against 33 ps (dirty route, open); register clock slew passes at TT, port skew 67.6 ps against 55.6 ps (open) | runs/top_closure.rst (flow of e43ece4) |
+| Static IR drop | 0.5% tile, 2.0% top | tile passes sign-off's ir check (estimate); top 1.10% on VDD, 0.99% on VSS (estimate, passes) | tile sign-off (commit d8ce182); top sign-off, runs/top_closure.rst, section 19 (flow of 324fcfa) |
+| SLVT share | at most 25% of cells | tile 0.6%, top 2.9% of cells (final netlists) | make check-slvt, flow of 324fcfa |
+| Clock balance | clk_lite within 30 ps of clk | clk_lite's registers 4.9 ps (SS) and 17.5 ps (FF) before clk's mean; the tiles' registers -3.1 to +6.7 ps (SS) and +11.1 to +29.1 ps (FF) from it, bound 33 ps; sign-off's clock checks pass | make check-clocks and top sign-off, flow of 324fcfa |
 | Bus latencies | broadcast 3, result 3, map write 5 | 2, 2 and 4 on every bit (RTL) | make check-bus-latency |
-| DRC and LVS | clean | tile pass; top fail on the dirty route (open) | tile sign-off, runs/top_closure.rst (flow of e43ece4) |
+| DRC and LVS | clean | tile pass; top LVS passes, DRC 125 M6 maximum-width markers at the tiles' via stacks and 2 router markers (open) | tile sign-off; top sign-off, runs/top_closure.rst, section 19 (flow of 324fcfa) |
 | Coverage | 90% of lines and branches | tile passes; top 99.6% lines, 98.8% branches | sign-off coverage |
 | Mutants | 26 of 30 and 14 of 20 | tile 29 of 30 and 19 of 20 (own bench alone 28 and 19); top 28 of 30 and 20 of 20 | sign-off mutants, runs/bench_mutants.rst (tile at commit 0c8d220, top on the bench of ccc73e5) |
 
@@ -115,8 +125,8 @@ Verilog, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts in
 |---|---|
 | `make ci` |the test command: lock, design, bench and coverage at both levels, mutants, the tile's flow through placement, early sign-off of both levels, the floorplan and scan rule check |
 | `make tile-place`, `make tile-handoff` | the tile through placement, or to GDS, LEF and Liberty (one corner a session) |
-| `make top-place`, `make top-cts`, `make top-grt`, `make top-route`, `make top-eco`, `make top-gds` | the top's stages on the tile's views; `top-grt` stops with its congestion report when the router's table shows overflow; `top-eco` repairs timing on a clean route |
-| `make signoff` | both levels rebuilt, `signoff run` on each and the project's own checks; the top's detailed routing reaches about 45 violations in ten iterations and then, in its stubborn-tile passes, needed more than 33 GB (runs/top_closure.rst, section 16), so the whole run has not yet ended on this machine; `make signoff TOP_DRT_END_ITER=9` stops routing after iteration 9, but the ECO stage's routing on that database does not yet work (section 16) |
+| `make top-place`, `make top-cts`, `make top-grt`, `make top-route`, `make top-eco`, `make top-gds` | the top's stages on the tile's views; `top-grt` stops with its congestion report when the router's table shows overflow; `top-eco` mends up to 200 route markers and repairs slew, hold and setup on the route's extracted parasitics |
+| `make signoff` | both levels rebuilt, `signoff run` on each and the project's own checks; the top's detailed routing reaches about 45 violations in ten iterations and then, in its stubborn-tile passes, needed more than 33 GB (runs/top_closure.rst, section 16), so the whole run has not yet ended on this machine; `make signoff TOP_DRT_END_ITER=9` stops routing after iteration 9 and lets the ECO stage finish the route (sections 17 to 19; 2 violations left) |
 | `make handoff` | the hand-off views of both levels in build/handoff (GDS, LEF, Liberty at SS, TT and FF, Verilog, SPEF, SDC per mode and corner) and their read-back checks |
 | `make check-port-budgets`, `make bus-report`, `make check-bus-latency-final` | tile pin arrivals against the tile's port budgets on the routed top, each bus's wire by layer and any pass over a tile, the register count on the final netlists |
 | `make top-congestion-picture`, `make top-layout-picture` | the global route's congestion map and the routed top, as PNG in runs/ |
