@@ -51,12 +51,13 @@ section 19) gave SIGNOFF FAIL with five items open, each a row of
 - electrical: one pin at 0.3237 ns of slew against 0.32 ns;
 - record: no top row in runs/signoff.csv, since the top has not passed.
 
-DRC is open too: 125 markers of M6's maximum width at the tiles' via
-stacks where the M8 straps cross the tiles' edges, cause not yet found
-(section 19). LVS, clocks (port skew and clock slew), IR
-drop (1.10% on VDD, 0.99% on VSS against 2.0%, estimate), equivalence,
-the RTL proof, gate-level simulation, power and the rest pass, and their
-rows have left `signoff/pending`. The project's own checks on the same
+DRC is open too: 125 markers of M6's maximum width (0.64 um) at the
+tiles' via stacks, whose M6 pads are 9 cuts (1.02 um) tall where the M8
+straps cross the tiles' strap pins, since the tile grid's stacks have no
+row limit (section 19). LVS, clocks (port skew and clock slew) and IR
+drop (1.10% on VDD, 0.99% on VSS against 2.0%, estimate) now pass, and
+their rows have left `signoff/pending`; equivalence, the RTL proof,
+gate-level simulation, power and the other checks pass. The project's own checks on the same
 build pass except flat timing, which agrees with sign-off (-31.3 ps setup
 at SS; hold +6.0 ps at SS and +4.9 ps at FF): scan shift through all 20
 top chains and the tile's, clock balance, SLVT share, tile port budgets
