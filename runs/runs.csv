@@ -90,5 +90,6 @@ icp_top,place,-54.3,-263.6,6.8,,,8938.6,4149da2,1416
 icp_top,cts,10.4,0.0,7.1,,,9426.1,4149da2,487
 icp_top,grt,-21.8,-59.6,-1.9,0,,9475.6,4149da2,427
 icp_top,route,-21.8,-59.6,-1.9,,45,9475.6,9c1d730,8986
+icp_top,eco,-14.1,-80.6,5.2,,3,,19b3c54,
 icp_top,eco,-31.3,-52.1,5.3,,2,9492.7,324fcfa,5846
 icp_top,final,-31.3,-52.1,5.3,,2,9492.7,324fcfa,335
