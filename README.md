@@ -16,11 +16,10 @@ The design is **not signed off**. The tile is signed off; the top is
 routed with 2 violations left and misses setup by 31.3 ps.
 
 The tile's whole `signoff run` gave **SIGNOFF PASS** (29 checks) at
-commit d8ce182, and again on the same build in this work's last session
-(commit 324fcfa): 181.440 x 78.300 um, setup +1.3 ps, hold +7.7 ps,
-61.7 mW (estimate); the figures are in runs/signoff.csv. Its GDS,
-abstract and per-corner timing views are built by make
-(runs/icp_tile_final.png).
+commit d8ce182, and again at commit 324fcfa on the same tile build:
+181.440 x 78.300 um, setup +1.3 ps, hold +7.7 ps, 61.7 mW (estimate);
+the figures are in runs/signoff.csv. Its GDS, abstract and per-corner
+timing views are built by make (runs/icp_tile_final.png).
 
 The top's outline for routing (doc/plan.rst, section 5.5) gives the spine
 44.28 um in place of a fifth of the height: 442.584 x 203.040 um, 2.18:1,
@@ -57,12 +56,12 @@ straps cross the tiles' strap pins, since the tile grid's stacks have no
 row limit (section 19). LVS, clocks (port skew and clock slew) and IR
 drop (1.10% on VDD, 0.99% on VSS against 2.0%, estimate) now pass, and
 their rows have left `signoff/pending`; equivalence, the RTL proof,
-gate-level simulation, power and the other checks pass. The project's own checks on the same
-build pass except flat timing, which agrees with sign-off (-31.3 ps setup
-at SS; hold +6.0 ps at SS and +4.9 ps at FF): scan shift through all 20
-top chains and the tile's, clock balance, SLVT share, tile port budgets
-on the routed top, the bus report and the floorplan and scan rules on
-the final database.
+gate-level simulation, power and the other checks pass. The project's
+own checks on the same build pass except flat timing, which agrees with
+sign-off (-31.3 ps setup at SS; hold +6.0 ps at SS and +4.9 ps at FF):
+scan shift through all 20 top chains and the tile's, clock balance, SLVT
+share, tile port budgets on the routed top, the bus report and the
+floorplan and scan rules on the final database.
 
 Not yet done: a second ECO round for the last two markers and the
 setup misses, whose cause is the reset fan-out into a clock gate's
@@ -73,7 +72,9 @@ memory; the top's hand-off views on the new tile and release 1.0.
 The four-state reset simulation runs on the RTL as elaborated by Yosys,
 because Icarus 13 does not compile the RTL's SystemVerilog (see the xprop
 row). `make ci` passed all twelve steps from a fresh clone at commit
-324fcfa (26 minutes, empty HOME). `make handoff` builds and reads back
+324fcfa (26 minutes, empty HOME) and again at d637912 (24 minutes);
+the commits after it change records, `signoff/pending` and this file
+only. `make handoff` builds and reads back
 the views of both levels (runs/top_closure.rst, section 9, on the
 earlier dirty pass); the top's views have not been built again on the
 new tile.
