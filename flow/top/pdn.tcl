@@ -86,7 +86,11 @@ add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2
 # all at the result merge (runs/top_global_route.rst). The top's own
 # cells draw about 0.1 mA a stack (104 mW estimated over some 1,700
 # stacks a rail); sign-off's ir check judges the drop. The tiles' stacks
-# stay full: they carry the tiles' current.
+# keep five rows, for the tiles' current: with no row limit their V5 and
+# V6 arrays were 9 cuts tall where an M8 strap crosses a tile's strap pin
+# at the tile's edge, and the M6 pad of 1.02 um broke M6's maximum width
+# of 0.64 um across the wire (125 markers, runs/top_closure.rst, section
+# 19). Five rows give a pad of about 0.56 um.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.114 0.114} -max_rows 2
@@ -98,7 +102,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 define_pdn_grid -name tile -macro -cells icp_tile -voltage_domains CORE \
   -halo {0 0 0 0}
-add_pdn_connect -grid tile -layers {M5 M8} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid tile -layers {M5 M8} -cut_pitch {0.114 0.114} -max_rows 5
 
 # ---------------------------------------------------------------------------
 # Scan RAMs: M4 supply bars to the M5 straps

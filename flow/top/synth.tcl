@@ -72,17 +72,25 @@ setparam {*}$tile_parameters icp_top/t:icp_tile
 # ---------------------------------------------------------------------------
 
 # Every unit keeps its boundary, so that the floorplan finds its cells by
-# instance name. Wrappers (reset_sync, clock_gate, scan_ram) dissolve.
+# instance name. Wrappers (reset_sync, scan_ram) dissolve. The clock gate
+# wrapper keeps its boundary through mapping and dissolves after it: its
+# enable OR (enable | force_on) stays a gate of its own at the cell's
+# enable pin. Mapped together with its unit, the reset term merged into
+# the unit's synchronous clear (reset | clear in the accumulator) and
+# reached the enable pin through that net's whole gain tree, 31.3 ps short
+# of the clock gate's setup at SS after routing (runs/top_closure.rst,
+# section 19).
 set units {
   stream_in scan_store pose_transform query_issue bcast_station
   result_station result_merge accumulate solver icp_control regfile
 }
+set wrappers_kept {clock_gate}
 # No flop is merged into a memory read port. An address flop merged into
 # a ROM comes back as flops on its data (the solver's microprogram word),
 # which match no RTL register in the proof against the RTL.
 synth -top icp_top -nordff -run :fine
 foreach module [tee -q -s result.string select -list-mod *] {
-  if {[lindex [split $module \$] 0] in $units} {
+  if {[lindex [split $module \$] 0] in [concat $units $wrappers_kept]} {
     setattr -mod -set keep_hierarchy 1 $module
   }
 }
@@ -116,6 +124,20 @@ close $constraints
 # placement, 49 ps short of the clock
 abc -D 700 -constr $build_dir/abc.constr {*}$liberty_args {*}$dont_use solver*
 abc -D 850 -constr $build_dir/abc.constr {*}$liberty_args {*}$dont_use
+
+# The clock gate wrappers dissolve into their units, mapped
+foreach module [tee -q -s result.string select -list-mod *] {
+  if {[lindex [split $module \$] 0] in $wrappers_kept} {
+    setattr -mod -unset keep_hierarchy $module
+  }
+}
+flatten
+hierarchy -top icp_top
+foreach module [tee -q -s result.string select -list-mod *] {
+  if {[lindex [split $module \$] 0] in $wrappers_kept} {
+    error "synth: clock gate wrapper $module is left after flattening"
+  }
+}
 setundef -zero
 splitnets
 opt_clean -purge
