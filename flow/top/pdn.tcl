@@ -92,7 +92,15 @@ add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2
 # of 0.64 um across the wire (125 markers, runs/top_closure.rst, section
 # 19). Five rows give a pad of about 0.56 um.
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+# The stacks from the M2 rails up to the M5 straps keep four cuts along
+# the rail. Full stacks (14 cuts) laid an M3 and an M4 pad across the
+# whole 0.504 um strap at every rail, 13 M3 tracks under each strap beside
+# the cells' pins: 40 of the 45 markers left after detailed routing's
+# tenth iteration were M3 spacing between such a pad and a route to a
+# pin below it, 33 of them a scan flop's SE pin, and the router's
+# stubborn-marker passes that followed outgrew this machine's memory
+# (runs/top_closure.rst, sections 16 and 17).
+add_pdn_connect -grid core -layers {M2 M5} -max_columns 4
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.114 0.114} -max_rows 2
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
