@@ -2,7 +2,7 @@
 # top.mk : icp_top flow stages, included by the Makefile
 # ===========================================================================
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-eco top-finish top-gds top-picture top-layout-picture top-congestion-picture top-record top-clean
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-eco top-eco2 top-finish top-gds top-picture top-layout-picture top-congestion-picture top-record top-clean
 
 TOP        := build/icp_top
 TOP_COMMON := $(sort $(wildcard flow/common/*.tcl)) flow/top/settings.tcl
@@ -33,6 +33,7 @@ top-cts:       $(TOP)/cts.odb
 top-grt:       $(TOP)/grt.odb
 top-route:     $(TOP)/route.odb
 top-eco:       $(TOP)/eco.odb
+top-eco2:      $(TOP)/eco2.odb
 top-finish:    $(TOP)/final.odb
 top-gds:       $(TOP)/final.gds
 
@@ -114,7 +115,7 @@ $(TOP)/route.spef: $(TOP)/route.odb flow/top/extract.tcl
 	$(call run_stage,$(TOP)/extract.log,$(TOP_ENV) $(OPENROAD) -no_init -no_splash -exit flow/top/extract.tcl)
 
 # Timing repair on the routed database, with extracted parasitics
-TOP_ECO_INPUTS := $(TOP)/route.odb $(TOP)/route.spef flow/top/eco.tcl $(TOP_COMMON) $(TOP_SDC)
+TOP_ECO_INPUTS := $(TOP)/route.odb $(TOP)/route.spef flow/top/eco.tcl flow/top/markers.tcl $(TOP_COMMON) $(TOP_SDC)
 
 $(TOP)/eco.hash: $(TOP_ECO_INPUTS) FORCE
 	$(call content_stamp,$(TOP_ECO_INPUTS),$(TOP_TILE_DIGEST))
@@ -122,7 +123,16 @@ $(TOP)/eco.hash: $(TOP_ECO_INPUTS) FORCE
 $(TOP)/eco.odb: $(TOP)/eco.hash
 	$(call run_stage,$(TOP)/eco.log,$(TOP_ENV) $(OPENROAD) -no_init -no_splash -exit flow/top/eco.tcl)
 
-TOP_FINISH_INPUTS := $(TOP)/eco.odb flow/top/finish.tcl $(TOP_COMMON) $(TOP_SDC)
+# A second round for markers that the ECO's routing left
+TOP_ECO2_INPUTS := $(TOP)/eco.odb flow/top/eco2.tcl flow/top/markers.tcl $(TOP_COMMON) $(TOP_SDC)
+
+$(TOP)/eco2.hash: $(TOP_ECO2_INPUTS) FORCE
+	$(call content_stamp,$(TOP_ECO2_INPUTS),$(TOP_TILE_DIGEST))
+
+$(TOP)/eco2.odb: $(TOP)/eco2.hash
+	$(call run_stage,$(TOP)/eco2.log,$(TOP_ENV) $(OPENROAD) -no_init -no_splash -exit flow/top/eco2.tcl)
+
+TOP_FINISH_INPUTS := $(TOP)/eco2.odb flow/top/finish.tcl $(TOP_COMMON) $(TOP_SDC)
 
 $(TOP)/finish.hash: $(TOP_FINISH_INPUTS) FORCE
 	$(call content_stamp,$(TOP_FINISH_INPUTS),$(TOP_TILE_DIGEST))
@@ -163,7 +173,7 @@ top-congestion-picture: $(TOP)/grt.odb
 	  $(OPENROAD) -gui -no_splash -exit flow/top/congestion_picture.tcl > $(TOP)/congestion_picture.log 2>&1
 
 # Appends the stage records of the last build to the run table
-TOP_RECORD_STAGES ?= synth floorplan pdn place cts grt route eco final
+TOP_RECORD_STAGES ?= synth floorplan pdn place cts grt route eco eco2 final
 
 top-record:
 	@commit=$$(git rev-parse --short HEAD); \

@@ -328,8 +328,14 @@ while {1} {
   refresh_timing
 }
 
+# A stage adds about 26 ps, more than twice the 10 ps aimed at, so the
+# loop also ends once a stage has carried the gap across zero: the gap is
+# then within one stage less the last gap, 16 ps at most. Without that
+# end the two trunks took a stage in turn and never met (a gap of +13.2
+# ps, then -14.2, +12.0 and so on for 30 stages).
 set root_stages 0
 set tree_stages 0
+set last_gap ""
 while {1} {
   set register_mean [mean_register_arrival clk]
   set tile_mean [expr {([pin_arrival u_tile_nw] + [pin_arrival u_tile_sw] + \
@@ -338,6 +344,11 @@ while {1} {
   puts [format "cts: registers %.1f ps, tile registers %.1f ps (pins plus %.1f)" \
     $register_mean $tile_mean $insertion]
   if {abs($gap) < 10.0} break
+  if {$last_gap ne "" && $gap * $last_gap < 0} {
+    if {abs($gap) > 20.0} { error "cts: a stage carried the gap from [format %.1f $last_gap] to [format %.1f $gap] ps" }
+    break
+  }
+  set last_gap $gap
   if {$root_stages + $tree_stages >= 30} { error "cts: tiles still [format %.1f $gap] ps off the registers" }
   if {$gap > 0} {
     delay_stage [$tile_root findITerm A] tile_clock_root_delay_$root_stages $root_stages

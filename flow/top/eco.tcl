@@ -47,27 +47,8 @@ if {$route_violations > $mend_limit} {
   puts "eco: the routed database has $route_violations violations; no repair until the route is clean"
 }
 
-# Routing violations by marker: layer, centre and nets other than supplies
-proc route_markers {report} {
-  set markers {}
-  set text [exec cat $report]
-  foreach chunk [lrange [split [string map {"violation type:" \x01} $text] \x01] 1 end] {
-    if {![regexp {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\) on Layer (\S+)} \
-          $chunk -> x0 y0 x1 y1 layer]} {
-      error "eco: unparsed marker in $report: [string range $chunk 0 200]"
-    }
-    set nets {}
-    if {[regexp {srcs:([^\n]*)} $chunk -> sources]} {
-      foreach source [split [string trim $sources]] {
-        if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS}} {
-          lappend nets $name
-        }
-      }
-    }
-    lappend markers [list $layer [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}] $nets]
-  }
-  return $markers
-}
+# Routing violations by marker (flow/top/markers.tcl)
+source [file join [file dirname [info script]] markers.tcl]
 
 # A flop's pin beside a supply via stack: the router left 42 of its last 45
 # markers on M3 between a scan enable and the VSS stack from the M2 rail to

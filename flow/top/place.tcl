@@ -114,8 +114,25 @@ stitch_scan_chains
 buffer_ports -inputs -outputs -buffer_cell $port_driver
 
 # Gain buffering builds fanout trees first, so the 8,000 scan enables get
-# a tree and not a chain of slew buffers
+# a tree and not a chain of slew buffers. It is held to nets of more than
+# 64 loads: on every net it stacked buffers without regard to timing, up
+# to six BUFx24 in series on the synchronous reset and about 200 ps of
+# gain buffers on the solver's decode path from its program counter, both
+# short of setup after routing (runs/top_closure.rst, section 19). The
+# other nets get the ordinary repair of slew and load, and setup repair
+# buffers them where timing asks for it.
+set gain_fanout 64
+set small_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1 <= $gain_fanout} {
+    lappend small_nets $net
+  }
+}
+foreach net $small_nets { $net setDoNotTouch 1 }
 repair_design -buffer_gain 4.0
+foreach net $small_nets { $net setDoNotTouch 0 }
+repair_design
 repair_tie_fanout -separation 2 [join $tie_low /]
 repair_tie_fanout -separation 2 [join $tie_high /]
 
