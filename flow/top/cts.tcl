@@ -328,33 +328,67 @@ while {1} {
   refresh_timing
 }
 
-# A stage adds about 26 ps, more than twice the 10 ps aimed at, so the
-# loop also ends once a stage has carried the gap across zero: the gap is
-# then within one stage less the last gap, 16 ps at most. Without that
-# end the two trunks took a stage in turn and never met (a gap of +13.2
-# ps, then -14.2, +12.0 and so on for 30 stages).
-set root_stages 0
-set tree_stages 0
-set last_gap ""
-while {1} {
+# The gap aims at +8 ps, the tiles' registers a little ahead of the
+# core's at SS: at FF they come out later against the core than at SS
+# (-3.1 to +6.7 ps at SS and +11.1 to +29.1 ps at FF on the flow of commit
+# 324fcfa, make check-clocks, bound 33 ps), so the aim centres both
+# corners. A stage adds 26 to 36 ps, more than the 20 ps window, so the
+# loop also ends once a stage has carried the gap across the aim, and
+# then keeps whichever of the last two states lies nearer to it: without
+# that end the two trunks took a stage in turn and never met (a gap of
+# +13.2 ps, then -14.2, +12.0 and so on for 30 stages).
+proc remove_stage {buffer} {
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $buffer} { lappend loads $iterm }
+  }
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm Y] disconnect
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+proc register_gap {} {
+  global insertion
   set register_mean [mean_register_arrival clk]
   set tile_mean [expr {([pin_arrival u_tile_nw] + [pin_arrival u_tile_sw] + \
     [pin_arrival u_tile_ne] + [pin_arrival u_tile_se]) / 4 + $insertion}]
-  set gap [expr {$register_mean - $tile_mean}]
   puts [format "cts: registers %.1f ps, tile registers %.1f ps (pins plus %.1f)" \
     $register_mean $tile_mean $insertion]
-  if {abs($gap) < 10.0} break
-  if {$last_gap ne "" && $gap * $last_gap < 0} {
-    if {abs($gap) > 20.0} { error "cts: a stage carried the gap from [format %.1f $last_gap] to [format %.1f $gap] ps" }
+  return [expr {$register_mean - $tile_mean}]
+}
+set gap_aim    8.0
+set gap_window 10.0
+set root_stages 0
+set tree_stages 0
+set last_gap ""
+set last_stage ""
+while {1} {
+  set gap [register_gap]
+  set off [expr {$gap - $gap_aim}]
+  if {abs($off) < $gap_window} break
+  if {$last_gap ne "" && $off * ($last_gap - $gap_aim) < 0} {
+    if {abs($off) > abs($last_gap - $gap_aim)} {
+      remove_stage [lindex $last_stage 0]
+      if {[lindex $last_stage 1] eq "root"} { incr root_stages -1 } else { incr tree_stages -1 }
+      refresh_timing
+      set gap [register_gap]
+      puts [format "cts: last stage taken out, gap %.1f ps" $gap]
+    }
     break
   }
-  set last_gap $gap
   if {$root_stages + $tree_stages >= 30} { error "cts: tiles still [format %.1f $gap] ps off the registers" }
-  if {$gap > 0} {
-    delay_stage [$tile_root findITerm A] tile_clock_root_delay_$root_stages $root_stages
+  set last_gap $gap
+  if {$off > 0} {
+    set last_stage [list [delay_stage [$tile_root findITerm A] tile_clock_root_delay_$root_stages $root_stages] root]
     incr root_stages
   } else {
-    delay_stage $tree_root clock_root_delay_$tree_stages $tree_stages
+    set last_stage [list [delay_stage $tree_root clock_root_delay_$tree_stages $tree_stages] tree]
     incr tree_stages
   }
   refresh_timing
