@@ -93,3 +93,9 @@ icp_top,route,-21.8,-59.6,-1.9,,45,9475.6,9c1d730,8986
 icp_top,eco,-14.1,-80.6,5.2,,3,,19b3c54,
 icp_top,eco,-31.3,-52.1,5.3,,2,9492.7,324fcfa,5846
 icp_top,final,-31.3,-52.1,5.3,,2,9492.7,324fcfa,335
+icp_top,synth,,,,,,6815.8,7eafd47,72
+icp_top,floorplan,,,,,,7580.2,7eafd47,24
+icp_top,place,-109.0,-742.8,7.3,,,8976.5,7eafd47,2082
+icp_top,place,-19.3,-39.1,4.0,,,8194.0,ced23b6,2034
+icp_top,cts,18.6,0.0,6.1,,,8664.3,ffad378,370
+icp_top,grt,-1.3,-1.3,-21.4,0,,8747.8,ffad378,403
