@@ -99,3 +99,4 @@ icp_top,place,-109.0,-742.8,7.3,,,8976.5,7eafd47,2082
 icp_top,place,-19.3,-39.1,4.0,,,8194.0,ced23b6,2034
 icp_top,cts,18.6,0.0,6.1,,,8664.3,ffad378,370
 icp_top,grt,-1.3,-1.3,-21.4,0,,8747.8,ffad378,403
+icp_top,route,-1.3,-1.3,-21.4,,0,8747.8,ffad378,4556
