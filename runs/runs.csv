@@ -100,3 +100,6 @@ icp_top,place,-19.3,-39.1,4.0,,,8194.0,ced23b6,2034
 icp_top,cts,18.6,0.0,6.1,,,8664.3,ffad378,370
 icp_top,grt,-1.3,-1.3,-21.4,0,,8747.8,ffad378,403
 icp_top,route,-1.3,-1.3,-21.4,,0,8747.8,ffad378,4556
+icp_top,eco,11.6,0.0,4.4,,0,8772.9,ffad378,4721
+icp_top,eco2,,,,,0,8772.9,ffad378,25
+icp_top,final,11.6,0.0,4.4,,0,8772.9,ffad378,246

@@ -8,12 +8,13 @@ rigid update is solved by Horn's quaternion method with Jacobi rotations in
 32-bit fixed point. The block is built in ASAP7 for 900 MHz at the slow
 corner, as a top level `icp_top` with four instances of the tile `icp_tile`.
 
-![icp_top on the 2.18:1 outline, routed and through the ECO stage with 2 violations left, flow of commit 324fcfa (runs/top_closure.rst, section 18)](runs/icp_top_final.png)
+![icp_top on the 2.18:1 outline, routed with no violation, flow of commit ffad378 (runs/top_closure.rst, sections 20 to 22)](runs/icp_top_final.png)
 
 ## Status
 
 The design is **not signed off**. The tile is signed off; the top is
-routed with 2 violations left and misses setup by 31.3 ps.
+routed with no violation and meets setup and hold at sign-off, and its
+whole run fails on clocks, levels and electrical.
 
 The tile's whole `signoff run` gave **SIGNOFF PASS** (29 checks) at
 commit d8ce182, and again at commit 324fcfa on the same tile build:
@@ -24,57 +25,51 @@ timing views are built by make (runs/icp_tile_final.png).
 The top's outline for routing (doc/plan.rst, section 5.5) gives the spine
 44.28 um in place of a fifth of the height: 442.584 x 203.040 um, 2.18:1,
 the notch a fifth of each side and centred on the spine; the floorplan
-rules pass on it. The result merge's FIFO is placed as an array in two
-columns and the design placed again around it (runs/top_closure.rst,
-sections 14 to 16). On that flow (commit 4149da2) global routing ends
-with no overflow, and detailed routing reaches 45 violations in ten
-iterations; its stubborn-tile passes then needed more than 33 GB on this
-machine, so the route stage is stopped after iteration 9
-(`TOP_DRT_END_ITER=9`). The ECO stage (commit 324fcfa, sections 17 and
-18) reads the route's parasitics from a session of their own (extraction
-in the routing session made the router take every wire for a new one),
-mirrors the cells at the markers, repairs slew, hold and setup, and
-routes the 1,684 changed nets again. The picture above is that routed
-top.
+rules pass on it. The top was rebuilt from synthesis on commit ffad378
+(runs/top_closure.rst, sections 20 to 22), with four causes of the last
+misses fixed: the clock gates' enable OR kept apart from the units' clear
+logic in synthesis, the tile grid's via stacks held to five rows (M6
+width), the rail stacks held to four cuts (M3 pin access), and gain
+buffering held to nets of more than 64 loads. Global routing ends with
+no overflow (setup -1.3 ps); detailed routing reaches **0 violations
+after iteration 7** (76 minutes, 27.3 GB); the ECO stage ends with 0
+violations, setup +11.6 ps and hold +4.4 ps on its own extraction.
 
-The top's whole `signoff run` on it (commit 324fcfa, runs/top_closure.rst,
-section 19) gave SIGNOFF FAIL with five items open, each a row of
-`signoff/pending`:
+The top's whole `signoff run` on that database (runs/top_closure.rst,
+section 22) gave SIGNOFF FAIL with 27 checks passed, among them routing,
+DRC, LVS, slack (setup +11.6 ps, hold +5.7 ps), IR drop and power. The
+items left, each a row of `signoff/pending`:
 
-- routing: 2 M3 spacing markers between a `scan_en` gain-tree leaf and
-  the VSS via stack;
-- slack: setup -31.3 ps at SS (4 endpoints, TNS -52.1 ps), the
-  synchronous reset's gain tree (six BUFx24 in series) into the
-  accumulator's pipeline clock gate enable, then -15.8 ps in the solver's
-  decoder; hold passes (+4.6 ps);
-- electrical: one pin at 0.3237 ns of slew against 0.32 ns;
+- clocks: port skew 57.9 ps against 55.55 ps on 2 of 58 port
+  registers, and one clock pin at 79.4 ps of slew at TT against 60 ps;
+- levels: the build wrote the tile's GDS again with new time stamps
+  (the GDS rule goes by file dates), so no tile run has judged that
+  file; the tile's whole run on it has not been made;
+- electrical: 11 pins over the slew limit at SS, to 0.379 ns against
+  0.32 ns;
 - record: no top row in runs/signoff.csv, since the top has not passed.
 
-DRC is open too: 125 markers of M6's maximum width (0.64 um) at the
-tiles' via stacks, whose M6 pads are 9 cuts (1.02 um) tall where the M8
-straps cross the tiles' strap pins, since the tile grid's stacks have no
-row limit (section 19). LVS, clocks (port skew and clock slew) and IR
-drop (1.10% on VDD, 0.99% on VSS against 2.0%, estimate) now pass, and
-their rows have left `signoff/pending`; equivalence, the RTL proof,
-gate-level simulation, power and the other checks pass. The project's
-own checks on the same build pass except flat timing, which agrees with
-sign-off (-31.3 ps setup at SS; hold +6.0 ps at SS and +4.9 ps at FF):
-scan shift through all 20 top chains and the tile's, clock balance, SLVT
-share, tile port budgets on the routed top, the bus report and the
-floorplan and scan rules on the final database.
+The project's own checks on the same build pass except flat timing:
+setup -89.5 ps at SS on two scan inputs into the south-east tile, whose
+port buffers drive the long wires across the spine with too much slew
+for the tile's first cell (a hold buffer); the top's sign-off, timing
+the tile by its Liberty, does not see it (`flat_timing` row). Scan shift
+through all 20 top chains and the tile's, clock balance, SLVT share,
+tile port budgets on the routed top, the bus report and the floorplan and
+scan rules pass. A second ECO round (stage eco2) that sizes up the port
+buffers before tile pins and repairs the slew on the ECO's extraction
+was started after that run and is not yet part of any record.
 
-Not yet done: a second ECO round for the last two markers and the
-setup misses, whose cause is the reset fan-out into a clock gate's
-enable (a placement-stage change); `make signoff` with the default
-settings, which needs the route to converge within this machine's
-memory; the top's hand-off views on the new tile and release 1.0.
+Not yet done: `make signoff` with the default settings from a clean
+checkout (the route of record was made with `TOP_DRT_END_ITER=9`, which
+it did not reach), the tile's whole run on the rewritten GDS, the top's
+hand-off views on the new tile and release 1.0.
 
 The four-state reset simulation runs on the RTL as elaborated by Yosys,
 because Icarus 13 does not compile the RTL's SystemVerilog (see the xprop
 row). `make ci` passed all twelve steps from a fresh clone at commit
-324fcfa (26 minutes, empty HOME) and again at d637912 (24 minutes);
-the commits after it change records, `signoff/pending` and this file
-only. `make handoff` builds and reads back
+ced23b6 (21 minutes, empty HOME) and at 98aea07 (28 minutes); the
+commits after it change records, `signoff/pending` and this file only. `make handoff` builds and reads back
 the views of both levels (runs/top_closure.rst, section 9, on the
 earlier dirty pass); the top's views have not been built again on the
 new tile.
@@ -92,21 +87,21 @@ estimates.
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Core clock | 900 MHz at SS with 5% OCV | tile +1.3 ps setup, +7.7 ps hold (sign-off, routed, extracted) | runs/signoff.csv (tile, commit d8ce182) |
-| | | top -31.3 ps setup (4 endpoints, open), hold +4.6 ps, on the routed top after the ECO; flat timing -31.3 ps setup, hold +6.0 ps at SS and +4.9 ps at FF | top sign-off and make check-flat-timing, runs/top_closure.rst, sections 18 and 19 (flow of 324fcfa) |
+| | | top +11.6 ps setup, +5.7 ps hold at sign-off (routed, extracted); flat timing -89.5 ps setup on two scan inputs into a tile (open), hold +13.5 ps at SS and +5.7 ps at FF | top sign-off and make check-flat-timing, runs/top_closure.rst, section 22 (flow of ffad378) |
 | Throughput | at most 12 cycles per correspondence | 11.04 (bench workload, 2,048 x 2,048, visit limit 32) | tile sign-off bench, commit d8ce182 |
 | Solve | at most 4,000 cycles | 3,450 cycles | tile sign-off bench, commit d8ce182 |
 | Tile size | about 25,000 cells | 23,840 cells at synthesis (3 walkers) | runs/signoff.csv |
-| Top size | about 50,000 cells | 49,785 cells at synthesis, solver 21,400 | doc/plan.rst 2.1 |
+| Top size | about 50,000 cells | 49,793 cells at synthesis (top sign-off, flow of ffad378); 49,785 with the solver at 21,400 in the plan | runs/top_closure.rst, section 22; doc/plan.rst 2.1 |
 | Tile utilization | 52% at RTL freeze | 52.2% at placement | make check-rules-icp_tile |
 | Outline | about 2.2:1 with the east notch | 442.6 x 203.0 um, 2.18:1; notch 0.200 x 0.199 (outline for routing) | make check-rules-icp_top, flow of 5209628 |
 | Channels between tiles | at most 12 um | 11.66 um | make check-rules-icp_top |
-| Static IR drop | 0.5% tile, 2.0% top | tile passes sign-off's ir check (estimate); top 1.10% on VDD, 0.99% on VSS (estimate, passes) | tile sign-off (commit d8ce182); top sign-off, runs/top_closure.rst, section 19 (flow of 324fcfa) |
-| SLVT share | at most 25% of cells | tile 0.6%, top 2.9% of cells (final netlists) | make check-slvt, flow of 324fcfa |
-| Clock balance | clk_lite within 30 ps of clk | clk_lite's registers 4.9 ps (SS) and 17.5 ps (FF) before clk's mean; the tiles' registers -3.1 to +6.7 ps (SS) and +11.1 to +29.1 ps (FF) from it, bound 33 ps; sign-off's clock checks pass | make check-clocks and top sign-off, flow of 324fcfa |
+| Static IR drop | 0.5% tile, 2.0% top | tile passes sign-off's ir check (estimate); top 0.29% on VDD, 0.39% on VSS (estimate, passes) | tile sign-off (commit d8ce182); top sign-off, runs/top_closure.rst, section 22 (flow of ffad378) |
+| SLVT share | at most 25% of cells | tile 0.6%, top 5.0% of cells (final netlists) | make check-slvt, flow of ffad378 |
+| Clock balance | clk_lite within 30 ps of clk | clk_lite's registers 15.6 ps (SS) and 24.0 ps (FF) before clk's mean; the tiles' registers -11.9 to -0.3 ps (SS) and +10.3 to +30.8 ps (FF) from it, bound 33 ps; sign-off's clocks check fails on port skew (57.9 ps against 55.55 ps, 2 registers) and one clock pin's slew (79.4 ps at TT against 60 ps), open | make check-clocks and top sign-off, flow of ffad378 |
 | Bus latencies | broadcast 3, result 3, map write 5 | 2, 2 and 4 on every bit (RTL) | make check-bus-latency |
-| DRC and LVS | clean | tile pass; top LVS passes, DRC 125 M6 maximum-width markers at the tiles' via stacks and 2 router markers (open) | tile sign-off; top sign-off, runs/top_closure.rst, section 19 (flow of 324fcfa) |
+| DRC and LVS | clean | tile pass; top routing, DRC and LVS pass | tile sign-off; top sign-off, runs/top_closure.rst, section 22 (flow of ffad378) |
 | Coverage | 90% of lines and branches | tile passes; top 99.6% lines, 98.8% branches | sign-off coverage |
-| Mutants | 26 of 30 and 14 of 20 | tile 29 of 30 and 19 of 20 (own bench alone 28 and 19); top 28 of 30 and 20 of 20 | sign-off mutants, runs/bench_mutants.rst (tile at commit 0c8d220, top on the bench of ccc73e5) |
+| Mutants | 26 of 30 and 14 of 20 | tile 29 of 30 and 19 of 20 (own bench alone 28 and 19); top 28 of 30 and 20 of 20 | sign-off mutants, runs/bench_mutants.rst (tile at commit 0c8d220, top on the bench of ccc73e5, again in the top's run of runs/top_closure.rst, section 22) |
 
 ## Documents
 
@@ -127,8 +122,8 @@ Verilog, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts in
 |---|---|
 | `make ci` |the test command: lock, design, bench and coverage at both levels, mutants, the tile's flow through placement, early sign-off of both levels, the floorplan and scan rule check |
 | `make tile-place`, `make tile-handoff` | the tile through placement, or to GDS, LEF and Liberty (one corner a session) |
-| `make top-place`, `make top-cts`, `make top-grt`, `make top-route`, `make top-eco`, `make top-gds` | the top's stages on the tile's views; `top-grt` stops with its congestion report when the router's table shows overflow; `top-eco` mends up to 200 route markers and repairs slew, hold and setup on the route's extracted parasitics |
-| `make signoff` | both levels rebuilt, `signoff run` on each and the project's own checks; the top's detailed routing reaches about 45 violations in ten iterations and then, in its stubborn-tile passes, needed more than 33 GB (runs/top_closure.rst, section 16), so the whole run has not yet ended on this machine; `make signoff TOP_DRT_END_ITER=9` stops routing after iteration 9 and lets the ECO stage finish the route (sections 17 to 19; 2 violations left) |
+| `make top-place`, `make top-cts`, `make top-grt`, `make top-route`, `make top-eco`, `make top-eco2`, `make top-gds` | the top's stages on the tile's views; `top-grt` stops with its congestion report when the router's table shows overflow; `top-eco` mends up to 200 route markers and repairs slew, hold and setup on the route's extracted parasitics; `top-eco2` moves the cells at up to 50 markers that the ECO's route left |
+| `make signoff` | both levels rebuilt, `signoff run` on each and the project's own checks; the top's detailed routing reached 0 violations after iteration 7 on the flow of ffad378 (runs/top_closure.rst, section 21, run with `TOP_DRT_END_ITER=9`, which it did not reach); the whole run with the default settings has not yet been made |
 | `make handoff` | the hand-off views of both levels in build/handoff (GDS, LEF, Liberty at SS, TT and FF, Verilog, SPEF, SDC per mode and corner) and their read-back checks |
 | `make check-port-budgets`, `make bus-report`, `make check-bus-latency-final` | tile pin arrivals against the tile's port budgets on the routed top, each bus's wire by layer and any pass over a tile, the register count on the final netlists |
 | `make top-congestion-picture`, `make top-layout-picture` | the global route's congestion map and the routed top, as PNG in runs/ |
