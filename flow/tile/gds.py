@@ -45,7 +45,13 @@ def main():
         print("gds: %d cells without layout, first %s" % (len(empty), empty[0]))
         return 1
 
-    layout.write(gds_file)
+    # No time stamps, so the same database gives the same file: with them,
+    # a GDS written again from the same database (its rule goes by file
+    # dates) was a file that no tile sign-off run had judged, and the top's
+    # check of levels failed on it (runs/top_closure.rst, section 22)
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(gds_file, save)
     print("gds: wrote %s with %d cells" % (gds_file, layout.cells()))
     return 0
 
