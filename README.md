@@ -56,9 +56,12 @@ for the tile's first cell (a hold buffer); the top's sign-off, timing
 the tile by its Liberty, does not see it (`flat_timing` row). Scan shift
 through all 20 top chains and the tile's, clock balance, SLVT share,
 tile port budgets on the routed top, the bus report and the floorplan and
-scan rules pass. A second ECO round (stage eco2) that sizes up the port
-buffers before tile pins and repairs the slew on the ECO's extraction
-was started after that run and is not yet part of any record.
+scan rules pass. A second ECO round that sizes up the port buffers
+before tile pins and repairs the slew on the ECO's extraction was tried
+after that run: detailed routing on the ECO's database stops at its
+start with DRT-1231 (a scan flop's SE pin without an access point), even
+with no change, and the cause is open (runs/top_closure.rst, section
+23); the committed eco2 stage mends markers only.
 
 Not yet done: `make signoff` with the default settings from a clean
 checkout (the route of record was made with `TOP_DRT_END_ITER=9`, which
