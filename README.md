@@ -17,7 +17,8 @@ routed with no violation and meets setup and hold at sign-off, and its
 whole run fails on clocks, levels and electrical.
 
 The tile's whole `signoff run` gave **SIGNOFF PASS** (29 checks) at
-commit d8ce182, and again at commit 324fcfa on the same tile build:
+commit d8ce182, and again at commits 324fcfa and 75de9ce on the same
+tile build (the last on its GDS written without time stamps):
 181.440 x 78.300 um, setup +1.3 ps, hold +7.7 ps, 61.7 mW (estimate);
 the figures are in runs/signoff.csv. Its GDS, abstract and per-corner
 timing views are built by make (runs/icp_tile_final.png).
@@ -37,14 +38,18 @@ violations, setup +11.6 ps and hold +4.4 ps on its own extraction.
 
 The top's whole `signoff run` on that database (runs/top_closure.rst,
 section 22) gave SIGNOFF FAIL with 27 checks passed, among them routing,
-DRC, LVS, slack (setup +11.6 ps, hold +5.7 ps), IR drop and power. The
-items left, each a row of `signoff/pending`:
+DRC, LVS, slack (setup +11.6 ps, hold +5.7 ps), IR drop and power; after
+the tile's run on its rewritten GDS, the top's run gave **SIGNOFF OPEN**
+with 28 passed, levels among them (section 24: IR 1.57% and 1.49% at
+290.3 mW, estimate). The items that the first run left:
 
 - clocks: port skew 57.9 ps against 55.55 ps on 2 of 58 port
   registers, and one clock pin at 79.4 ps of slew at TT against 60 ps;
 - levels: the build wrote the tile's GDS again with new time stamps
-  (the GDS rule goes by file dates), so no tile run has judged that
-  file; the tile's whole run on it has not been made;
+  (the GDS rule goes by file dates), so no tile run had judged that
+  file; the tile's GDS is now written without time stamps and the
+  tile's whole run passed on it (commit 75de9ce), and the top's run
+  after it is in runs/top_closure.rst, section 24;
 - electrical: 11 pins over the slew limit at SS, to 0.379 ns against
   0.32 ns;
 - record: no top row in runs/signoff.csv, since the top has not passed.
@@ -98,7 +103,7 @@ estimates.
 | Tile utilization | 52% at RTL freeze | 52.2% at placement | make check-rules-icp_tile |
 | Outline | about 2.2:1 with the east notch | 442.6 x 203.0 um, 2.18:1; notch 0.200 x 0.199 (outline for routing) | make check-rules-icp_top, flow of 5209628 |
 | Channels between tiles | at most 12 um | 11.66 um | make check-rules-icp_top |
-| Static IR drop | 0.5% tile, 2.0% top | tile passes sign-off's ir check (estimate); top 0.29% on VDD, 0.39% on VSS (estimate, passes) | tile sign-off (commit d8ce182); top sign-off, runs/top_closure.rst, section 22 (flow of ffad378) |
+| Static IR drop | 0.5% tile, 2.0% top | tile passes sign-off's ir check (estimate); top 1.57% on VDD, 1.49% on VSS at 290.3 mW (estimate, passes) | tile sign-off (commit d8ce182); top sign-off, runs/top_closure.rst, section 24 (flow of ffad378) |
 | SLVT share | at most 25% of cells | tile 0.6%, top 5.0% of cells (final netlists) | make check-slvt, flow of ffad378 |
 | Clock balance | clk_lite within 30 ps of clk | clk_lite's registers 15.6 ps (SS) and 24.0 ps (FF) before clk's mean; the tiles' registers -11.9 to -0.3 ps (SS) and +10.3 to +30.8 ps (FF) from it, bound 33 ps; sign-off's clocks check fails on port skew (57.9 ps against 55.55 ps, 2 registers) and one clock pin's slew (79.4 ps at TT against 60 ps), open | make check-clocks and top sign-off, flow of ffad378 |
 | Bus latencies | broadcast 3, result 3, map write 5 | 2, 2 and 4 on every bit (RTL) | make check-bus-latency |
