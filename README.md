@@ -8,13 +8,13 @@ rigid update is solved by Horn's quaternion method with Jacobi rotations in
 32-bit fixed point. The block is built in ASAP7 for 900 MHz at the slow
 corner, as a top level `icp_top` with four instances of the tile `icp_tile`.
 
-![icp_top on the 2.18:1 outline, routed with no violation, flow of commit ffad378 (runs/top_closure.rst, sections 20 to 22)](runs/icp_top_final.png)
+![icp_top on the 2.18:1 outline, routed with no violation, flow of commit ffad378 (runs/top_closure.rst, sections 20 to 24)](runs/icp_top_final.png)
 
 ## Status
 
 The design is **not signed off**. The tile is signed off; the top is
 routed with no violation and meets setup and hold at sign-off, and its
-whole run fails on clocks, levels and electrical.
+whole run is open on clocks, electrical and record (SIGNOFF OPEN).
 
 The tile's whole `signoff run` gave **SIGNOFF PASS** (29 checks) at
 commit d8ce182, and again at commits 324fcfa and 75de9ce on the same
@@ -70,8 +70,8 @@ with no change, and the cause is open (runs/top_closure.rst, section
 
 Not yet done: `make signoff` with the default settings from a clean
 checkout (the route of record was made with `TOP_DRT_END_ITER=9`, which
-it did not reach), the tile's whole run on the rewritten GDS, the top's
-hand-off views on the new tile and release 1.0.
+it did not reach), the top's hand-off views on the new tile and release
+1.0.
 
 The four-state reset simulation runs on the RTL as elaborated by Yosys,
 because Icarus 13 does not compile the RTL's SystemVerilog (see the xprop
