@@ -70,17 +70,16 @@ with no change, and the cause is open (runs/top_closure.rst, section
 
 Not yet done: `make signoff` with the default settings from a clean
 checkout (the route of record was made with `TOP_DRT_END_ITER=9`, which
-it did not reach), the top's hand-off views on the new tile and release
-1.0.
+it did not reach) and release 1.0.
 
 The four-state reset simulation runs on the RTL as elaborated by Yosys,
 because Icarus 13 does not compile the RTL's SystemVerilog (see the xprop
 row). `make ci` passed all twelve steps from a fresh clone at commit
-ced23b6 (21 minutes, empty HOME) and at 98aea07 (28 minutes); the
-commits after it change records, `signoff/pending` and this file only. `make handoff` builds and reads back
-the views of both levels (runs/top_closure.rst, section 9, on the
-earlier dirty pass); the top's views have not been built again on the
-new tile.
+ced23b6 (21 minutes, empty HOME), at 98aea07 and at 4dcfe94 (28
+minutes each); the commits after it change records and this file only. `make handoff` builds and reads back
+the views of both levels: LEF, Liberty and timing read-back pass at
+both levels on the rebuilt top (runs/top_closure.rst, section 25), views
+of a top that is not signed off.
 
 Sign-off's mutant runs on the current benches caught 28 of 30 mutants
 and 20 of 20 in control logic at the top, and 29 of 30 and 19 of 20 at
