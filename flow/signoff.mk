@@ -4,6 +4,8 @@
 
 SIGNOFF        ?= signoff
 SIGNOFF_JOBS   ?= 4
+# Whole runs: eight checks at a time, beside a flow or own checks
+SIGNOFF_RUN_JOBS ?= 8
 SIGNOFF_OUT    ?= build/signoff
 OPENROAD       ?= openroad
 LEVELS         := icp_tile icp_top
@@ -57,7 +59,7 @@ signoff-early-icp_top:
 
 # Whole runs, tile first: the top's check of levels reads the tile's run
 $(addprefix signoff-run-,$(LEVELS)): signoff-run-%:
-	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_RUN_JOBS)
 
 signoff-levels: signoff-run-icp_tile
 	$(MAKE) signoff-run-icp_top
@@ -107,23 +109,51 @@ run-steps:
 # ---------------------------------------------------------------------------
 
 # Every level from its sources to GDS, the command on each, tile first,
-# then the project's own scripts. It takes hours.
-TOP_FINAL_TARGET ?= top-gds
-SIGNOFF_STEPS := tile-handoff signoff-run-icp_tile \
-                 $(TOP_FINAL_TARGET) signoff-run-icp_top \
-                 check-rules-icp_tile check-rules-icp_top \
-                 check-bus-latency check-xprop-elaborated check-scan-shift \
-                 check-flat-timing check-clocks check-slvt check-port-budgets bus-report
+# then the project's own scripts. It takes hours, so it runs in three
+# phases, each with two lanes side by side:
+#   1. the tile's flow to its views;
+#   2. the top's flow to GDS, and beside it the tile's sign-off run and
+#      the checks that need only the tile or the RTL;
+#   3. the top's sign-off run, and beside it the checks on the top's
+#      final netlist and parasitics.
+# The tile's whole run thus precedes the top's, as the top's check of
+# levels requires. Steps in a lane run in order, a failed step doesn't
+# stop the ones after it, and the last line counts the steps of all lanes.
+TOP_FINAL_TARGET    ?= top-gds
+SIGNOFF_TILE_STEPS  := tile-handoff
+SIGNOFF_TOP_STEPS   := $(TOP_FINAL_TARGET)
+SIGNOFF_SIDE_STEPS  := signoff-run-icp_tile check-rules-icp_tile check-bus-latency check-xprop-elaborated
+SIGNOFF_LAST_STEPS  := signoff-run-icp_top
+SIGNOFF_CHECK_STEPS := check-rules-icp_top check-scan-shift check-flat-timing check-clocks \
+                       check-slvt check-port-budgets bus-report
+SIGNOFF_LANES       := tile top side last check
+SIGNOFF_LOG         := $(SIGNOFF_OUT)/steps
 
 .PHONY: signoff
 
 signoff:
-	@mkdir -p $(SIGNOFF_OUT)
-	@rm -f $(SIGNOFF_OUT)/signoff.count
-	@$(MAKE) --no-print-directory run-steps STEPS="$(SIGNOFF_STEPS)" \
-	  COUNT=$(SIGNOFF_OUT)/signoff.count
-	@test -s $(SIGNOFF_OUT)/signoff.count || echo "0 1" > $(SIGNOFF_OUT)/signoff.count; \
-	read passed failed < $(SIGNOFF_OUT)/signoff.count; \
+	@mkdir -p $(SIGNOFF_LOG)
+	@rm -f $(addprefix $(SIGNOFF_LOG)/,$(addsuffix .count,$(SIGNOFF_LANES)))
+	@$(MAKE) --no-print-directory run-steps STEPS="$(SIGNOFF_TILE_STEPS)" COUNT=$(SIGNOFF_LOG)/tile.count
+	@$(MAKE) --no-print-directory run-steps STEPS="$(SIGNOFF_SIDE_STEPS)" \
+	  COUNT=$(SIGNOFF_LOG)/side.count > $(SIGNOFF_LOG)/side.log 2>&1 & \
+	side_lane=$$!; \
+	$(MAKE) --no-print-directory run-steps STEPS="$(SIGNOFF_TOP_STEPS)" COUNT=$(SIGNOFF_LOG)/top.count; \
+	wait $$side_lane; \
+	echo "signoff: beside the top's flow"; cat $(SIGNOFF_LOG)/side.log
+	@$(MAKE) --no-print-directory run-steps STEPS="$(SIGNOFF_LAST_STEPS)" \
+	  COUNT=$(SIGNOFF_LOG)/last.count > $(SIGNOFF_LOG)/last.log 2>&1 & \
+	last_lane=$$!; \
+	$(MAKE) --no-print-directory run-steps STEPS="$(SIGNOFF_CHECK_STEPS)" COUNT=$(SIGNOFF_LOG)/check.count; \
+	wait $$last_lane; \
+	echo "signoff: the top's sign-off run"; cat $(SIGNOFF_LOG)/last.log
+	@passed=0; failed=0; \
+	for lane in $(SIGNOFF_LANES); do \
+	  test -s $(SIGNOFF_LOG)/$$lane.count || echo "0 1" > $(SIGNOFF_LOG)/$$lane.count; \
+	  read lane_passed lane_failed < $(SIGNOFF_LOG)/$$lane.count; \
+	  passed=$$((passed + lane_passed)); failed=$$((failed + lane_failed)); \
+	done; \
+	grep -h '^step: .* in [0-9]* s$$' $(addprefix $(SIGNOFF_LOG)/,side.log last.log) || true; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
