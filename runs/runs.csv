@@ -109,3 +109,18 @@ icp_top,final,10.6,0.0,3.1,,0,8818.6,9b7b2c6,260
 icp_top,eco,11.4,0.0,3.1,,0,8818.6,434580f,5557
 icp_top,eco2,,,,,0,8818.6,434580f,27
 icp_top,final,11.4,0.0,3.1,,0,8818.6,434580f,317
+icp_tile,synth,,,,,,3048.9,3dc4e27,33
+icp_tile,floorplan,,,,,,3342.4,3dc4e27,20
+icp_tile,place,28.7,0.0,-4.2,325,,4061.5,3dc4e27,552
+icp_tile,cts,21.6,0.0,7.2,,,4250.4,3dc4e27,95
+icp_tile,route,16.4,0.0,10.0,,0,4260.9,3dc4e27,2631
+icp_tile,final,1.3,0.0,7.4,,0,4260.9,3dc4e27,70
+icp_top,synth,,,,,,6815.8,3dc4e27,72
+icp_top,floorplan,,,,,,7580.2,3dc4e27,15
+icp_top,place,-19.3,-39.1,4.0,,,8194.0,3dc4e27,1534
+icp_top,cts,18.6,0.0,6.1,,,8664.3,3dc4e27,341
+icp_top,grt,-1.3,-1.3,-21.4,0,,8747.8,3dc4e27,458
+icp_top,route,-1.3,-1.3,-21.4,,0,8747.8,3dc4e27,4263
+icp_top,eco,11.4,0.0,3.1,,0,8818.6,3dc4e27,4007
+icp_top,eco2,,,,,0,8818.6,3dc4e27,22
+icp_top,final,11.4,0.0,3.1,,0,8818.6,3dc4e27,248

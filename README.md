@@ -8,103 +8,109 @@ rigid update is solved by Horn's quaternion method with Jacobi rotations in
 32-bit fixed point. The block is built in ASAP7 for 900 MHz at the slow
 corner, as a top level `icp_top` with four instances of the tile `icp_tile`.
 
-![icp_top on the 2.18:1 outline, routed with no violation, flow of commit 434580f (runs/top_closure.rst, sections 26 and 27)](runs/icp_top_final.png)
+![icp_top on the 2.18:1 outline, routed with no violation: release 1.0, commit 3dc4e27 (make top-layout-picture on the release build; the same picture as the build of runs/top_closure.rst, section 27)](runs/icp_top_final.png)
 
-## Status
+## Release 1.0
 
-Both levels pass their whole `signoff run`: the tile at commit 75de9ce
-(SIGNOFF PASS, 29 checks) and the top at commit 434580f (SIGNOFF PASS,
-30 checks), each on its own build, and the project's own checks pass
-on the same build. The design is **not yet released**: `make signoff`
-with the default settings has not been run from a clean checkout (the
-top's route of record was made with `TOP_DRT_END_ITER=9`, a knob that it
-never reached; `top_layout` row; by the run table's stage times the top
-alone takes 3.7 hours from placement to GDS, so the whole run is expected
-to exceed the five hours aimed at), and release 1.0 has not been made.
+Release 1.0 is commit 3dc4e27 (tag `release-1.0`). From a clean
+checkout of that commit, `make signoff` with the default settings
+rebuilt both levels from their sources and gave **SIGNOFF PASS for
+`icp_tile` (28 checks passed) and for `icp_top` (30 checks passed)**,
+in the modes func and shift at SS, TT and FF, and the project's ten own
+checks passed on the same build: 14 steps passed, 0 failed, in 4 h 44
+min on this machine (15 cores) at the pinned thread counts
+(runs/release_1.0.rst, with each stage's wall time; the stages are also
+the rows of runs/runs.csv for commit 3dc4e27). The build came out equal,
+file for file, to the development build of record. `make handoff` built
+the views of both levels from it and read them back (runs/release_1.0.rst,
+section 7). `make ci` passed all twelve steps from a fresh clone of the
+release commit with an empty HOME (23 minutes). Lock is not applicable
+in a clean checkout, since the locked folder does not stand beside it;
+`signoff run --release` on the development tree, where it does, gave
+SIGNOFF PASS at both levels (29 and 31 checks, lock passed).
 
-The tile: 181.440 x 78.300 um, setup +1.3 ps, hold +7.7 ps, 61.7 mW
-(estimate); figures in runs/signoff.csv. Its GDS, abstract and
-per-corner timing views are built by make (runs/icp_tile_final.png).
+Signed off at both levels: function (bench, coverage, mutants,
+gate-level simulation, equivalence), structure and crossings, size,
+placement and outline, routing, DRC and LVS, grid and static IR drop,
+power, timing (setup, hold, clocks, electrical limits, constraints and
+exceptions), the levels and the record.
 
-The top: 442.584 x 203.040 um, 2.18:1, the notch a fifth of each side
-and centred on the spine (doc/plan.rst, section 5.5). Rebuilt from
-synthesis on commit ffad378 (runs/top_closure.rst, sections 20 to 22):
-global routing without overflow, detailed routing at 0 violations after
-iteration 7 (76 minutes, 27.3 GB). The ECO stage of commit 434580f
-(sections 26 and 27) adds rules for the misses that repair by slew, load
-and slack alone left: 33 repeaters on wires over 150 um (the scan inputs
-had reached the east tiles' pins with up to 1.24 ns of slew, which no
-Liberty limit judged), port buffers before tile pins made BUFx12f, two
-late port registers clocked one level up their tree, and clock buffers
-moved or sized where a register's clock pin was slow. It routes 1,071
-nets again to 0 violations (93 minutes) and ends at setup +11.4 ps, hold
-+3.1 ps on its extraction. The top's whole run: SIGNOFF PASS with 30 checks
-passed: setup +11.4 ps and hold +4.4 ps, clock slew 52.1 ps at TT and port
-skew 38.6 ps at SS, no pin over the slew limit (the worst 2.2 ps under it
-at FF), routing, DRC and LVS clean, IR drop 1.57% on VDD and 1.49% on VSS
-at 290.3 mW (estimate). Its figures are in runs/signoff.csv
-(runs/top_closure.rst, section 27).
+Still listed as a miss (signoff/pending): `xprop`. The four-state reset
+simulation runs on the RTL as elaborated by Yosys (`make
+check-xprop-elaborated`, the run of record, which passes), because
+Icarus 13 does not compile the RTL's SystemVerilog: unpacked array
+parameters, variable indices on outer packed dimensions and enum
+constants assigned by a conditional, and then it crashes (`make
+check-xprop` lists them). The frozen RTL was not rewritten for it.
 
-The project's own checks on the same build (10 of 10 pass): flat timing
-of both levels with their SPEF, setup +1.3 ps at SS in func (inside each
-tile, the tile's own worst path), hold +13.7 ps at SS and +4.4 ps at FF
-in both modes; scan shift through all 20 top chains and the tile's;
-clock balance (clk_lite's registers 16.5 ps and 24.5 ps before clk's
-mean at SS and FF, the tiles' registers -14.8 to -3.3 ps and +8.1 to
-+28.4 ps, bounds 30 and 33 ps); SLVT share 4.9%; tile port budgets on
-the routed top; the bus report; the floorplan and scan rules.
+Known weaknesses, which no check that the project runs judges:
 
-Known weaknesses, not judged by any check that the project runs:
-
-- The clock trees' inner nets are slow at the slow corner: the tile
-  clock root's net reads 288 ps at its repeater's input and 230 ps at
-  the west delay buffer, and some inner clk nets 100 to 190 ps at the
-  next buffer's input. The clock slew check reads registers' clock pins
-  (at most 64.5 ps at the slow corner, under 60 ps at TT); the slow
-  inner edges add delay and its spread to the tile clock's insertion.
+- The clock trees' inner nets are slow at the slow corner. The tile
+  clock's trunk runs about 200 um from its root buffer at the clk port
+  to the repeater halfway along the spine in one segment and reads 282
+  ps of slew at the repeater's input (224 ps at the west delay buffer;
+  scratch session on the final database and SPEF, not committed), and
+  some inner clk nets read 100 to 190 ps at the next buffer's input.
+  The clock slew check reads registers' clock pins (52.1 ps at TT
+  against 60 ps; at most 64.5 ps at SS); the slow inner edges add delay
+  and its spread to the tile clock's insertion. A repeater every 70 to
+  100 um on the trunk is the fix; it needs the top's flow again from
+  the clock trees.
+- Thin margins: the tile's setup slack is +1.3 ps at SS, the top's hold
+  +4.4 ps at FF, and the worst pin of the top's electrical check 2.2 ps
+  under the slew limit at FF.
 - The ECO's port registers are found by its own trace from the ports
   through buffers (133 for clk), a wider set than sign-off's (58), and
   its limit (70 ps after their mean) was set from the one run that it
   was read on.
 - The top timing of record uses the tile's Liberty model; flat timing
-  stands beside it.
+  of both levels with their SPEF stands beside it.
 
-The four-state reset simulation runs on the RTL as elaborated by Yosys,
-because Icarus 13 does not compile the RTL's SystemVerilog (see the xprop
-row). `make ci` passed all twelve steps from a fresh clone at commits 434580f
-(26 minutes, empty HOME) and dcf64fa (21 minutes); the commits after it
-change records, documents and this file only. `make handoff` builds and reads back the views of both
-levels: LEF, Liberty and timing read-back pass at both levels on the
-signed-off top of commit 434580f (runs/top_closure.rst, section 28).
+## Targets
+
+Every figure below comes from the release run of commit 3dc4e27
+(runs/release_1.0.rst) unless its source says otherwise. Power, IR drop
+and the SRAM timing rest on the abstract SRAM models and the estimated
+SRAM power, so they are estimates.
+
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| Core clock | 900 MHz at SS with 5% OCV | tile +1.3 ps setup, +7.7 ps hold; top +11.4 ps setup, +4.4 ps hold (sign-off, routed, extracted, SS to FF, func and shift) | tile and top sign-off, release run |
+| | | flat timing of both levels with their SPEF: +1.3 ps setup at SS (inside the tiles), hold +13.7 ps at SS and +4.4 ps at FF in both modes | make check-flat-timing, release run |
+| Throughput | at most 12 cycles per correspondence | 11.04 (bench workload, 2,048 x 2,048, visit limit 32) | sign-off bench, release run |
+| Solve | at most 4,000 cycles | 3,450 cycles | sign-off bench, release run |
+| Tile size | about 25,000 cells | 23,840 cells at synthesis (3 walkers), 27,448 placed | tile sign-off, release run |
+| Top size | about 50,000 cells | 49,793 cells at synthesis, 54,098 placed; 49,785 with the solver at 21,400 in the plan | top sign-off, release run; doc/plan.rst 2.1 |
+| Whole block | about 117,000 cells and 36 SRAMs as placed | 163,890 placed cells, fill and taps left out (top 54,098 and 4 x 27,448 in the tiles), 36 SRAMs (4 at the top, 8 in each tile); 134,140 logic cells at synthesis over all levels. The 117,000 rest on a top of about 17,000 cells, which the plan corrected to about 50,000 (doc/plan.rst 2.1); the rest is the trees, repair and hold buffers | sign-off placement, size and levels, release run |
+| Tile utilization | 52% at RTL freeze | 52.2% at placement | make check-rules-icp_tile, release run |
+| Outline | about 2.2:1 with the east notch | 442.6 x 203.0 um, 2.18:1; notch 0.200 x 0.199 (outline for routing) | make check-rules-icp_top, release run |
+| Channels between tiles | at most 12 um | 11.66 um | make check-rules-icp_top, release run |
+| Static IR drop | 0.5% tile, 2.0% top | tile 0.41%; top 1.57% on VDD, 1.49% on VSS at 290.3 mW (estimates, pass) | tile and top sign-off, release run |
+| Power | (reported) | tile 61.7 mW, top 290.3 mW with four tiles, on the bench workload at TT (estimates) | sign-off power, release run |
+| SLVT share | at most 25% of cells | tile 0.6%, top 4.9% of cells (final netlists) | make check-slvt, release run |
+| Clock balance | clk_lite within 30 ps of clk | clk_lite's registers 16.5 ps (SS) and 24.5 ps (FF) before clk's mean; the tiles' registers -14.8 to -3.3 ps (SS) and +8.1 to +28.4 ps (FF) from it, bound 33 ps; sign-off's clocks check passes (port skew 38.6 ps against 55.55 ps, clock slew 52.1 ps at TT against 60 ps) | make check-clocks and top sign-off, release run |
+| Bus latencies | broadcast 3, result 3, map write 5 | 2, 2 and 4 on every bit (RTL) | make check-bus-latency, release run |
+| DRC and LVS | clean | routing, DRC and LVS pass at both levels | tile and top sign-off, release run |
+| Coverage | 90% of lines and branches | tile 99.2% and 97.8%; top 99.6% and 98.8% | sign-off coverage, release run |
+| Mutants | 26 of 30 and 14 of 20 | tile 29 of 30 and 19 of 20 (own bench alone 28 and 19, the release bars); top 28 of 30 and 20 of 20 | sign-off mutants, release run; runs/bench_mutants.rst |
+
+## Status
+
+Both levels are signed off (release 1.0 above). The path there is in
+the run records: the tile's in runs/tile_*.rst, the top's closure on
+the 2.18:1 outline in runs/top_closure.rst (global routing without
+overflow, detailed routing at 0 violations after iteration 9, the ECO
+stage's rules for repeaters on long wires, port buffers before tile
+pins, late port registers and slow register clock pins in sections 26
+and 27, the hand-off views in section 28), and the release run in
+runs/release_1.0.rst. The table of runs is runs/runs.csv and the
+sign-off figures of record are runs/signoff.csv.
 
 Sign-off's mutant runs on the current benches caught 28 of 30 mutants
 and 20 of 20 in control logic at the top, and 29 of 30 and 19 of 20 at
 the tile, where the tile's own bench is an extra sign-off bench. Every
 survivor left is argued equivalent in runs/bench_mutants.rst (sections 4
 to 6).
-
-Figures below name their runs. Power, IR drop and the SRAM timing rest on
-the abstract SRAM models and the estimated SRAM power, so they are
-estimates.
-
-| Target | Specification | Measured | Source |
-|---|---|---|---|
-| Core clock | 900 MHz at SS with 5% OCV | tile +1.3 ps setup, +7.7 ps hold (sign-off, routed, extracted) | runs/signoff.csv (tile, commit d8ce182) |
-| | | top +11.4 ps setup, +4.4 ps hold at sign-off (routed, extracted); flat timing of both levels +1.3 ps setup at SS (inside the tiles), hold +13.7 ps at SS and +4.4 ps at FF | top sign-off and make check-flat-timing, runs/top_closure.rst, section 27 (flow of 434580f) |
-| Throughput | at most 12 cycles per correspondence | 11.04 (bench workload, 2,048 x 2,048, visit limit 32) | tile sign-off bench, commit d8ce182 |
-| Solve | at most 4,000 cycles | 3,450 cycles | tile sign-off bench, commit d8ce182 |
-| Tile size | about 25,000 cells | 23,840 cells at synthesis (3 walkers) | runs/signoff.csv |
-| Top size | about 50,000 cells | 49,793 cells at synthesis (top sign-off, flow of ffad378); 49,785 with the solver at 21,400 in the plan | runs/top_closure.rst, section 22; doc/plan.rst 2.1 |
-| Tile utilization | 52% at RTL freeze | 52.2% at placement | make check-rules-icp_tile |
-| Outline | about 2.2:1 with the east notch | 442.6 x 203.0 um, 2.18:1; notch 0.200 x 0.199 (outline for routing) | make check-rules-icp_top, flow of 5209628 |
-| Channels between tiles | at most 12 um | 11.66 um | make check-rules-icp_top |
-| Static IR drop | 0.5% tile, 2.0% top | tile passes sign-off's ir check (estimate); top 1.57% on VDD, 1.49% on VSS at 290.3 mW (estimate, passes) | tile sign-off (commit d8ce182); top sign-off, runs/top_closure.rst, section 27 (flow of 434580f) |
-| SLVT share | at most 25% of cells | tile 0.6%, top 4.9% of cells (final netlists) | make check-slvt, flow of 434580f |
-| Clock balance | clk_lite within 30 ps of clk | clk_lite's registers 16.5 ps (SS) and 24.5 ps (FF) before clk's mean; the tiles' registers -14.8 to -3.3 ps (SS) and +8.1 to +28.4 ps (FF) from it, bound 33 ps; sign-off's clocks check passes (port skew 38.6 ps against 55.55 ps, clock slew 52.1 ps at TT against 60 ps) | make check-clocks and top sign-off, flow of 434580f |
-| Bus latencies | broadcast 3, result 3, map write 5 | 2, 2 and 4 on every bit (RTL) | make check-bus-latency |
-| DRC and LVS | clean | tile pass; top routing, DRC and LVS pass | tile sign-off; top sign-off, runs/top_closure.rst, section 27 (flow of 434580f) |
-| Coverage | 90% of lines and branches | tile passes; top 99.6% lines, 98.8% branches | sign-off coverage |
-| Mutants | 26 of 30 and 14 of 20 | tile 29 of 30 and 19 of 20 (own bench alone 28 and 19); top 28 of 30 and 20 of 20 | sign-off mutants, runs/bench_mutants.rst (tile at commit 0c8d220, top on the bench of ccc73e5, again in the top's run of runs/top_closure.rst, section 22) |
 
 ## Documents
 
@@ -126,7 +132,7 @@ Verilog, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts in
 | `make ci` |the test command: lock, design, bench and coverage at both levels, mutants, the tile's flow through placement, early sign-off of both levels, the floorplan and scan rule check |
 | `make tile-place`, `make tile-handoff` | the tile through placement, or to GDS, LEF and Liberty (one corner a session) |
 | `make top-place`, `make top-cts`, `make top-grt`, `make top-route`, `make top-eco`, `make top-eco2`, `make top-gds` | the top's stages on the tile's views; `top-grt` stops with its congestion report when the router's table shows overflow; `top-eco` mends up to 200 route markers and repairs slew, hold and setup on the route's extracted parasitics; `top-eco2` moves the cells at up to 50 markers that the ECO's route left |
-| `make signoff` | both levels rebuilt, `signoff run` on each and the project's own checks; the top's detailed routing reached 0 violations after iteration 7 on the flow of ffad378 (runs/top_closure.rst, section 21, run with `TOP_DRT_END_ITER=9`, which it did not reach); the whole run with the default settings has not yet been made |
+| `make signoff` | both levels rebuilt, `signoff run` on each and the project's own checks, in three phases of two lanes (the Makefile's section "Sign-off of both levels"); 4 h 44 min from a clean checkout at release 1.0 (runs/release_1.0.rst) |
 | `make handoff` | the hand-off views of both levels in build/handoff (GDS, LEF, Liberty at SS, TT and FF, Verilog, SPEF, SDC per mode and corner) and their read-back checks |
 | `make check-port-budgets`, `make bus-report`, `make check-bus-latency-final` | tile pin arrivals against the tile's port budgets on the routed top, each bus's wire by layer and any pass over a tile, the register count on the final netlists |
 | `make top-congestion-picture`, `make top-layout-picture` | the global route's congestion map and the routed top, as PNG in runs/ |
