@@ -433,6 +433,12 @@ which the 20 ps clock skew of section 5 and the port budgets of section 7
 are the block's assumptions. The tile's views are handed over as well,
 for a flat run that reads each tile's netlist and SPEF under its instance.
 
+The views of release 1.0 are those that ``make handoff`` built from the
+release build of commit 3dc4e27 and read back at both levels (LEF,
+Liberty and timing read-back pass; runs/release_1.0.rst, section 7).
+That build is equal, file for file, to the build of the flow of commit
+434580f whose figures this document quotes.
+
 11 Host sequence
 ================
 
