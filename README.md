@@ -24,7 +24,8 @@ the rows of runs/runs.csv for commit 3dc4e27). The build came out equal,
 file for file, to the development build of record. `make handoff` built
 the views of both levels from it and read them back (runs/release_1.0.rst,
 section 7). `make ci` passed all twelve steps from a fresh clone of the
-release commit with an empty HOME (23 minutes). Lock is not applicable
+release commit with an empty HOME (23 minutes), and again at commit
+3b5c61c, which adds the release's records (17 minutes). Lock is not applicable
 in a clean checkout, since the locked folder does not stand beside it;
 `signoff run --release` on the development tree, where it does, gave
 SIGNOFF PASS at both levels (29 and 31 checks, lock passed).
