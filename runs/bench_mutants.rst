@@ -330,5 +330,30 @@ group and the extra bench caught 29 of 30 (two more proved equivalent,
 two set aside by rule) and 19 of 20 in control logic. The two survivors
 are the walker clock gate mutants argued equivalent above. By the
 design's own bench alone, which is what binds at a release, the figures
-are 93.3% and 95.0%. The top's mutant run has not been repeated on this
-bench.
+are 93.3% and 95.0%. The top's mutant run was repeated on this bench by
+the release runs (section 7).
+
+7 Release runs
+==============
+
+The whole sign-off runs of release 1.0 (commit 3dc4e27) ran both levels'
+mutants on the benches of sections 4 and 6, unchanged since:
+
+.. table:: Mutants in the release 1.0 run
+
+   ========  ================  =================  ===========================
+   Level     all               control            survivors
+   ========  ================  =================  ===========================
+   icp_tile  29 of 30          19 of 20           walker 0 clock gate
+                                                  ``force_on`` inverted
+                                                  (control: walker 2 clock
+                                                  gate ``force_on`` stuck at
+                                                  0); two set aside by rule
+   icp_top   28 of 30          20 of 20           ``SOLVE_CYCLES`` read decode
+                                                  bit 13; walker stack bit 279
+                                                  of the plane entries
+   ========  ================  =================  ===========================
+
+Every survivor is one of those argued equivalent in sections 4 and 6. By
+the tile's own bench alone, which binds at a release, the tile's figures
+were 93.3% and 95.0%.

@@ -124,3 +124,16 @@ icp_top,route,-1.3,-1.3,-21.4,,0,8747.8,3dc4e27,4263
 icp_top,eco,11.4,0.0,3.1,,0,8818.6,3dc4e27,4007
 icp_top,eco2,,,,,0,8818.6,3dc4e27,22
 icp_top,final,11.4,0.0,3.1,,0,8818.6,3dc4e27,248
+icp_tile,synth,,,,,,3048.9,2233c2f,25
+icp_tile,floorplan,,,,,,3342.4,2233c2f,33
+icp_tile,place,28.7,0.0,-4.2,325,,4061.5,2233c2f,497
+icp_tile,cts,21.6,0.0,7.2,,,4250.4,2233c2f,84
+icp_tile,route,16.4,0.0,10.0,,0,4260.9,2233c2f,2384
+icp_tile,final,1.3,0.0,7.4,,0,4260.9,2233c2f,64
+icp_top,synth,,,,,,6815.8,2233c2f,66
+icp_top,floorplan,,,,,,7580.2,2233c2f,15
+icp_top,place,-19.3,-39.1,4.0,,,8194.0,2233c2f,1297
+icp_top,cts,18.6,0.0,4.5,,,8668.9,2233c2f,314
+icp_top,grt,-4.9,-6.6,-22.0,0,,8758.4,2233c2f,394
+icp_top,route,-4.9,-6.6,-22.0,,0,8758.4,2233c2f,5166
+icp_top,eco,,,,,,,2233c2f,859

@@ -42,7 +42,10 @@ check-xprop-elaborated`, the run of record, which passes), because
 Icarus 13 does not compile the RTL's SystemVerilog: unpacked array
 parameters, variable indices on outer packed dimensions and enum
 constants assigned by a conditional, and then it crashes (`make
-check-xprop` lists them). The frozen RTL was not rewritten for it.
+check-xprop` lists them). The frozen RTL was not rewritten for it. While
+that row stands the design is not signed off in full: the sign-off
+command passes at both levels, and the requirements' four-state reset
+simulation runs on the elaborated RTL instead of the source.
 
 Known weaknesses, which no check that the project runs judges:
 
@@ -106,6 +109,14 @@ pins, late port registers and slow register clock pins in sections 26
 and 27, the hand-off views in section 28), and the release run in
 runs/release_1.0.rst. The table of runs is runs/runs.csv and the
 sign-off figures of record are runs/signoff.csv.
+
+Work after release 1.0, not yet on this branch: the tile clock's trunk
+gets two repeaters (commit 2233c2f on the branch `trunk`), and the ECO
+stage routes again when the router stops on a pin without an access
+point (commit 9ceb46f), after `make signoff` from a clean checkout of
+2233c2f stopped there (runs/top_closure.rst, section 30). Its rerun
+from the ECO stage on was still going when this was written; until it
+passes, release 1.0 above is the signed-off design.
 
 Sign-off's mutant runs on the current benches caught 28 of 30 mutants
 and 20 of 20 in control logic at the top, and 29 of 30 and 19 of 20 at
