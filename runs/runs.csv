@@ -137,3 +137,4 @@ icp_top,cts,18.6,0.0,4.5,,,8668.9,2233c2f,314
 icp_top,grt,-4.9,-6.6,-22.0,0,,8758.4,2233c2f,394
 icp_top,route,-4.9,-6.6,-22.0,,0,8758.4,2233c2f,5166
 icp_top,eco,,,,,,,2233c2f,859
+icp_top,eco,10.0,0.0,3.8,,3899,8828.3,9ceb46f,4604

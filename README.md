@@ -63,6 +63,15 @@ Known weaknesses, which no check that the project runs judges:
 - Thin margins: the tile's setup slack is +1.3 ps at SS, the top's hold
   +4.4 ps at FF, and the worst pin of the top's electrical check 2.2 ps
   under the slew limit at FF.
+- The ECO's detailed routing can stop with DRT-1231 on a pin that the
+  ECO did not touch: on the branch `trunk`, with the tile clock's trunk
+  changed upstream, it stopped so on a result merge register's scan
+  enable pin, and a second routing in the same session does not recover
+  (runs/top_closure.rst, section 30). Release 1.0's input does not meet
+  it, but a change ahead of the ECO can.
+- Runs do not always repeat file for file: from the same inputs and
+  thread counts, the top's placement of the branch's clean checkout
+  differed from release 1.0's in one cell's orientation.
 - The ECO's port registers are found by its own trace from the ports
   through buffers (133 for clk), a wider set than sign-off's (58), and
   its limit (70 ps after their mean) was set from the one run that it
@@ -110,13 +119,15 @@ and 27, the hand-off views in section 28), and the release run in
 runs/release_1.0.rst. The table of runs is runs/runs.csv and the
 sign-off figures of record are runs/signoff.csv.
 
-Work after release 1.0, not yet on this branch: the tile clock's trunk
-gets two repeaters (commit 2233c2f on the branch `trunk`), and the ECO
-stage routes again when the router stops on a pin without an access
-point (commit 9ceb46f), after `make signoff` from a clean checkout of
-2233c2f stopped there (runs/top_closure.rst, section 30). Its rerun
-from the ECO stage on was still going when this was written; until it
-passes, release 1.0 above is the signed-off design.
+Work after release 1.0, not on this branch: the tile clock's trunk
+gets two repeaters (commit 2233c2f on the branch `trunk`). On a clean
+checkout of it, `make signoff` routed the top clean (zero after
+iteration 8) and then stopped in the ECO stage with DRT-1231, a pin
+without an access point on a net that the ECO had not touched. A
+second detailed routing in the same session (commit 9ceb46f, since
+backed out) left 3,899 violations over the whole spine
+(runs/top_closure.rst, section 30). The trunk change is therefore not
+signed off, and release 1.0 above is the signed-off design.
 
 Sign-off's mutant runs on the current benches caught 28 of 30 mutants
 and 20 of 20 in control logic at the top, and 29 of 30 and 19 of 20 at
