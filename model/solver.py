@@ -461,11 +461,12 @@ class Program:
         """
         scheduler = Scheduler()
         fillers = list(fillers or ())
+        self.round_chains(list(ops) + fillers)
         for item in ops:
             scheduler.add(item if isinstance(item, list) else [item], fillers)
         while fillers:
             scheduler.add([fillers.pop(0)])
-        self.check_chains(scheduler.placed)
+        self.check_chains(scheduler.placed, name)
         times = [t for t, _ in scheduler.placed]
         drain = scheduler.drain()
         length = times[-1] + 1 if independent else drain
@@ -497,14 +498,40 @@ class Program:
         self.block_cycles[name] = (length, loop, total)
 
     @staticmethod
-    def check_chains(placed):
-        """Every continued sum must follow its own head on its accumulator."""
+    def round_chains(ops):
+        """A rounded sum takes its rounding constant from the shift of the word
+        that ends it (7.1): the datapath adds 2^(k-1) at the head word, with k
+        that word's own shift, so the head carries the shift of the last word."""
+        head = {}
+        for item in ops:
+            for op in item if isinstance(item, list) else [item]:
+                if op.kind != K_MAC:
+                    continue
+                if op.base not in (B_ACC, B_ACC24):
+                    head[op.acc] = op
+                if op.wr or op.track:
+                    first = head.pop(op.acc, None)
+                    if first is not None and first.base == B_HALF:
+                        first.shift = op.shift
+
+    @staticmethod
+    def check_chains(placed, name):
+        """Every continued sum must follow its own head on its accumulator, and
+        a rounded sum must be rounded at the shift that ends it."""
         last = {}
+        head = {}
         for _, op in placed:
             if op.kind != K_MAC:
                 continue
             if op.base in (B_ACC, B_ACC24) and last.get(op.acc) is None:
-                raise ValueError(f"{op.label}: sum continued on a closed accumulator")
+                raise ValueError(f"{name}: sum continued on a closed accumulator")
+            if op.base not in (B_ACC, B_ACC24):
+                head[op.acc] = op
+            if op.wr or op.track:
+                first = head.pop(op.acc)
+                if first.base == B_HALF and first.shift != op.shift:
+                    raise ValueError(f"{name}: sum rounded at shift {SHIFT_WORDS[first.shift]}"
+                                     f" but ended at {SHIFT_WORDS[op.shift]}")
             last[op.acc] = None if op.wr or op.track else op
 
     @staticmethod

@@ -52,7 +52,7 @@ module solver_program (
       // n shift
       8'd28 : word = '{KIND_SHIFT, SOURCE_ZERO, SOURCE_ZERO, 1'b0, 1'b0, BASE_ZERO, 2'd0, 1'b0, 7'd0, SHIFT_30, 1'b0, FORCE_NONE, 1'b0, 1'b0, 2'd1, 1'b0, 5'd0, 5'd0, 8'd0, 1'b0, 6'd0};
       // n write diag
-      8'd29 : word = '{KIND_MAC, CODE_HR, CODE_HM, 1'b0, 1'b0, BASE_HALF, 2'd0, 1'b0, 7'd0, SHIFT_30, 1'b0, FORCE_NONE, 1'b0, 1'b0, 2'd0, 1'b0, 5'd0, 5'd0, 8'd0, 1'b0, 6'd0};
+      8'd29 : word = '{KIND_MAC, CODE_HR, CODE_HM, 1'b0, 1'b0, BASE_HALF, 2'd0, 1'b0, 7'd0, SHIFT_DYN, 1'b0, FORCE_NONE, 1'b0, 1'b0, 2'd0, 1'b0, 5'd0, 5'd0, 8'd0, 1'b0, 6'd0};
       8'd30 : word = '{KIND_MAC, CODE_HR + 7'd1, CODE_HM + 7'd1, 1'b0, 1'b0, BASE_ACC, 2'd0, 1'b0, 7'd0, SHIFT_30, 1'b0, FORCE_NONE, 1'b0, 1'b0, 2'd0, 1'b0, 5'd0, 5'd0, 8'd0, 1'b0, 6'd0};
       8'd31 : word = '{KIND_MAC, CODE_HR + 7'd2, CODE_HM + 7'd2, 1'b0, 1'b0, BASE_ACC, 2'd0, 1'b0, 7'd0, SHIFT_30, 1'b0, FORCE_NONE, 1'b0, 1'b0, 2'd0, 1'b0, 5'd0, 5'd0, 8'd0, 1'b0, 6'd0};
       8'd32 : word = '{KIND_MAC, CODE_HR + 7'd3, CODE_HM + 7'd3, 1'b0, 1'b0, BASE_ACC, 2'd0, 1'b0, 7'd0, SHIFT_30, 1'b0, FORCE_NONE, 1'b0, 1'b0, 2'd0, 1'b0, 5'd0, 5'd0, 8'd0, 1'b0, 6'd0};
@@ -63,7 +63,7 @@ module solver_program (
       8'd37 : word = '{KIND_MAC, CODE_HR + 7'd8, CODE_HM + 7'd8, 1'b0, 1'b0, BASE_ACC, 2'd0, 1'b1, CODE_D_N, SHIFT_DYN, 1'b0, FORCE_NONE, 1'b0, 1'b0, 2'd0, 1'b1, 5'd3, 5'd4, 8'd29, 1'b0, 6'd0};
       8'd38 : word = '{KIND_NOP, SOURCE_ZERO, SOURCE_ZERO, 1'b0, 1'b0, BASE_ZERO, 2'd0, 1'b0, 7'd0, SHIFT_30, 1'b0, FORCE_NONE, 1'b0, 1'b0, 2'd0, 1'b0, 5'd0, 5'd0, 8'd0, 1'b0, 6'd3};
       // n write cross
-      8'd39 : word = '{KIND_MAC, CODE_HR, CODE_HM, 1'b0, 1'b0, BASE_HALF, 2'd0, 1'b0, 7'd0, SHIFT_30, 1'b0, FORCE_NONE, 1'b0, 1'b0, 2'd0, 1'b0, 5'd0, 5'd0, 8'd0, 1'b0, 6'd0};
+      8'd39 : word = '{KIND_MAC, CODE_HR, CODE_HM, 1'b0, 1'b0, BASE_HALF, 2'd0, 1'b0, 7'd0, SHIFT_DYN, 1'b0, FORCE_NONE, 1'b0, 1'b0, 2'd0, 1'b0, 5'd0, 5'd0, 8'd0, 1'b0, 6'd0};
       8'd40 : word = '{KIND_MAC, CODE_HR + 7'd1, CODE_HM + 7'd1, 1'b0, 1'b0, BASE_ACC, 2'd0, 1'b0, 7'd0, SHIFT_30, 1'b0, FORCE_NONE, 1'b0, 1'b0, 2'd0, 1'b0, 5'd0, 5'd0, 8'd0, 1'b0, 6'd0};
       8'd41 : word = '{KIND_MAC, CODE_HR + 7'd2, CODE_HM + 7'd2, 1'b0, 1'b0, BASE_ACC, 2'd0, 1'b0, 7'd0, SHIFT_30, 1'b0, FORCE_NONE, 1'b0, 1'b0, 2'd0, 1'b0, 5'd0, 5'd0, 8'd0, 1'b0, 6'd0};
       8'd42 : word = '{KIND_MAC, CODE_HR + 7'd3, CODE_HM + 7'd3, 1'b0, 1'b0, BASE_ACC, 2'd0, 1'b0, 7'd0, SHIFT_30, 1'b0, FORCE_NONE, 1'b0, 1'b0, 2'd0, 1'b0, 5'd0, 5'd0, 8'd0, 1'b0, 6'd0};
