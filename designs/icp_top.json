@@ -50,7 +50,8 @@
       "+test=stream",
       "+test=registers",
       "+test=burst",
-      "+test=search"
+      "+test=search",
+      "+test=exact"
     ]
   },
   "spec": "doc/specification.rst",

@@ -58,6 +58,7 @@ F_WRITE_POSE = 8
 F_QUICK = 16
 F_TIMED = 32
 F_CUT = 64
+F_RESET = 128
 
 CONFIG_NAMES = ("MAP_COUNT", "SCAN_COUNT", "RADIUS_SQ", "VISIT_LIMIT", "ITERATIONS", "EIGEN_GAP")
 CONFIG_RESET = {"MAP_COUNT": 0, "SCAN_COUNT": 0, "RADIUS_SQ": 0, "VISIT_LIMIT": 32, "ITERATIONS": 1, "EIGEN_GAP": 0}
@@ -656,18 +657,28 @@ class Case:
             raise ValueError(f"{self.name}: a cut load ends on an even beat held in memory, before the count")
         for k, point in enumerate(points):
             memory[k] = tuple(point)
+        self.reset()
+
+    def reset(self):
+        """Registers and pose to their reset values, memories kept."""
         self.registers = dict(CONFIG_RESET, IRQ_ENABLE=0, POSE_R00=ONE, POSE_T0=0)
         self.pose = list(icp.IDENTITY_POSE)
 
     def step(self, map_points=None, map_written=None, map_beats=None,
              scan_points=None, scan_written=None, scan_beats=None,
-             config=None, pose=None, start=True, quick=False, timed=False, cut=False):
+             config=None, pose=None, start=True, quick=False, timed=False, cut=False,
+             reset=False, stated=None):
         """One step: optional map and scan loads, then optional registration.
 
         A quick step is configured first, loads the scan and then the map,
-        and starts as soon as the map's load is done.
+        and starts as soon as the map's load is done. A step with reset set
+        begins with a reset. A step with stated results takes them from the
+        caller instead of the model.
         """
-        record = {"flags": (F_QUICK if quick else 0) | (F_TIMED if timed else 0) | (F_CUT if cut else 0)}
+        record = {"flags": (F_QUICK if quick else 0) | (F_TIMED if timed else 0) | (F_CUT if cut else 0)
+                  | (F_RESET if reset else 0)}
+        if reset:
+            self.reset()
         if map_points is not None:
             record["flags"] |= F_LOAD_MAP
             written = len(map_points) if map_written is None else map_written
@@ -692,7 +703,10 @@ class Case:
                 record["flags"] |= F_WRITE_POSE
                 record["pose"] = [word32(w) for w in pose]
                 self.pose = [icp.wrap(w, 32) for w in pose]
-            self._register(record)
+            if stated is None:
+                self._register(record)
+            else:
+                self._state(record, **stated)
         self.steps.append(record)
         if len(self.steps) > MAX_STEPS:
             raise ValueError(f"{self.name}: more than {MAX_STEPS} steps")
@@ -716,6 +730,34 @@ class Case:
         record["pose_after"] = [word32(w) for w in last.pose]
         record["sums"] = last.sums
         self.pose = list(last.pose)
+        self.records.append(record)
+
+    def _state(self, record, pairs, degenerate, solve_cycles, pose_after):
+        """Results of a one-iteration registration, given by the caller.
+
+        pairs holds (p, q, distance) for every query, and each is summed as
+        a pair (Function, section 6).
+        """
+        if record["config_read"][4] != 1:
+            raise ValueError(f"{self.name}: stated results are for one iteration")
+        sums = [0] * 16
+        residual = 0
+        for p, q, distance in pairs:
+            sums[0] += 1
+            for i in range(3):
+                sums[1 + i] += p[i]
+                sums[4 + i] += q[i]
+                for j in range(3):
+                    sums[7 + 3 * i + j] += p[i] * q[j]
+            residual += distance
+        record["iter_done"] = 1
+        record["query_count"] = len(pairs)
+        record["residual"] = residual
+        record["solve_cycles"] = solve_cycles
+        record["degenerate"] = int(degenerate)
+        record["pose_after"] = [word32(w) for w in pose_after]
+        record["sums"] = sums
+        self.pose = [icp.wrap(w, 32) for w in pose_after]
         self.records.append(record)
 
     # ------------------------------------------------------------------
@@ -1263,7 +1305,87 @@ def search():
     return case
 
 
-RUNS = (workload, reload, converge, maps, reset, degenerate, limits, stream, registers, burst, search)
+# Solve cycles of a full solve and of one skipped for its eigenvalue gap
+SOLVE_CYCLES_FULL = 3450
+SOLVE_CYCLES_GAP = 3280
+
+
+def horn_scaled(points):
+    """Horn's matrix N' at the identity pose for pairs with q = p.
+
+    Integer arithmetic of Function, sections 7.3 and 7.4, kept apart from
+    the model's solver.
+    """
+    def magnitude(a):
+        return a if a >= 0 else -a - 1
+
+    def scale(values, top):
+        combined = 0
+        for value in values:
+            combined |= magnitude(value)
+        return max(combined.bit_length() - 1 - top, 0)
+
+    n = len(points)
+    sp = [sum(p[i] for p in points) for i in range(3)]
+    covariance = [[n * sum(p[i] * p[j] for p in points) - sp[i] * sp[j] for j in range(3)] for i in range(3)]
+    shift = scale(sum(covariance, []), 29)
+    h = [[ONE * (covariance[i][j] >> shift) for j in range(3)] for i in range(3)]
+    horn = {
+        (0, 0): h[0][0] + h[1][1] + h[2][2],
+        (1, 1): h[0][0] - h[1][1] - h[2][2],
+        (2, 2): -h[0][0] + h[1][1] - h[2][2],
+        (3, 3): -h[0][0] - h[1][1] + h[2][2],
+        (0, 1): h[1][2] - h[2][1],
+        (0, 2): h[2][0] - h[0][2],
+        (0, 3): h[0][1] - h[1][0],
+        (1, 2): h[0][1] + h[1][0],
+        (1, 3): h[2][0] + h[0][2],
+        (2, 3): h[1][2] + h[2][1],
+    }
+    shift = scale(horn.values(), 26)
+    rounding = 1 << (shift - 1) if shift else 0
+    return {key: min(max((value + rounding) >> shift, -1 << 31), (1 << 31) - 1) for key, value in horn.items()}
+
+
+def exact():
+    """Solves with an exact result, stated from the specification.
+
+    Each case loads its map and scan after a reset, so the pose is the
+    reset value (identity).
+    """
+    case = Case("exact")
+
+    # Eight corners of a box around the one map point: every pair has
+    # q at that point, so M = 0, N' = 0, every rotation is skipped and
+    # dR = I. Both eigenvalues are 0, a gap of 0, which EIGEN_GAP 1 skips.
+    centre = (100, 200, 300)
+    corners = [(centre[0] + dx, centre[1] + dy, centre[2] + dz) for dx in (-3, 3) for dy in (-3, 3) for dz in (-3, 3)]
+    pairs = [(p, centre, 27) for p in corners]
+    config = {"RADIUS_SQ": 0xFFFFFE, "VISIT_LIMIT": 32, "ITERATIONS": 1}
+    for gap, reset, degenerate, cycles in ((0, False, False, SOLVE_CYCLES_FULL), (1, True, True, SOLVE_CYCLES_GAP)):
+        case.step(map_points=[centre], scan_points=corners, config=dict(config, EIGEN_GAP=gap), reset=reset,
+                  stated={"pairs": pairs, "degenerate": degenerate, "solve_cycles": cycles,
+                          "pose_after": icp.IDENTITY_POSE})
+
+    # Scan points equal to map points at radius 0. M is symmetric, so row
+    # 0 of N' is zero off the diagonal, the rotations on index 0 are
+    # skipped and column 0 of V stays (1, 0, 0, 0). N'00 lies far above
+    # the Gershgorin bound of the other three rows, so it is the largest
+    # eigenvalue after every rounding of the sweeps and dR = I.
+    points = [(0, 0, 0), (20, 10, 0), (10, 30, 10), (0, 10, 20), (30, 0, 10), (-10, 20, -10)]
+    horn = horn_scaled(points)
+    bound = max(horn[i, i] + sum(abs(horn[min(i, j), max(i, j)]) for j in (1, 2, 3) if j != i) for i in (1, 2, 3))
+    if any(horn[0, r] for r in (1, 2, 3)) or horn[0, 0] - bound < 1 << 20:
+        raise AssertionError("exact: the set does not give dR = I")
+    scan = list(reversed(points))
+    case.step(map_points=kdtree.build(points), scan_points=scan,
+              config={"RADIUS_SQ": 0, "VISIT_LIMIT": 32, "ITERATIONS": 1, "EIGEN_GAP": 0}, reset=True,
+              stated={"pairs": [(p, p, 0) for p in scan], "degenerate": False,
+                      "solve_cycles": SOLVE_CYCLES_FULL, "pose_after": icp.IDENTITY_POSE})
+    return case
+
+
+RUNS = (workload, reload, converge, maps, reset, degenerate, limits, stream, registers, burst, search, exact)
 
 
 def main():

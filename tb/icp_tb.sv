@@ -48,6 +48,7 @@ module icp_tb;
   localparam logic [31:0] F_QUICK      = 32'h10;
   localparam logic [31:0] F_TIMED      = 32'h20;
   localparam logic [31:0] F_CUT        = 32'h40;
+  localparam logic [31:0] F_RESET      = 32'h80;
 
   // --------------------------------------------------------------------------
   // Register map
@@ -696,10 +697,42 @@ module icp_tb;
     expect_register(RESIDUAL_LO, step_word(step, S_RESIDUAL), "RESIDUAL_LO");
     expect_register(RESIDUAL_HI, step_word(step, S_RESIDUAL + 1), "RESIDUAL_HI");
     expect_register(SOLVE_CYCLES, step_word(step, S_SOLVE_CYCLES), "SOLVE_CYCLES");
-    for (int k = 0; k < 12; k++) begin
-      expect_register(POSE_R00 + 9'(4 * k), step_word(step, S_POSE_AFTER + k), $sformatf("POSE[%0d] after", k));
-    end
+    check_pose(step);
     check_sums(step);
+  endtask
+
+  // The exact run reports a wrong pose in one line, so that every one of
+  // its steps shows within the mismatch limit
+  logic pose_in_one_line;
+
+  initial begin
+    pose_in_one_line = 1'b0;
+  end
+
+  task automatic check_pose(input int step);
+    logic [31:0] data;
+    logic        differs;
+    string       found;
+    string       expected;
+
+    if (!pose_in_one_line) begin
+      for (int k = 0; k < 12; k++) begin
+        expect_register(POSE_R00 + 9'(4 * k), step_word(step, S_POSE_AFTER + k), $sformatf("POSE[%0d] after", k));
+      end
+      return;
+    end
+    differs = 1'b0;
+    found = "";
+    expected = "";
+    for (int k = 0; k < 12; k++) begin
+      read_register(POSE_R00 + 9'(4 * k), data);
+      differs = differs | (data !== step_word(step, S_POSE_AFTER + k));
+      found = {found, $sformatf(" %08x", data)};
+      expected = {expected, $sformatf(" %08x", step_word(step, S_POSE_AFTER + k))};
+    end
+    if (differs) begin
+      mismatch($sformatf("step %0d POSE_R00 to POSE_T2 read%s, expected%s", step, found, expected));
+    end
   endtask
 
   task automatic check_sums(input int step);
@@ -748,6 +781,11 @@ module icp_tb;
     logic [31:0] flags;
 
     flags = step_word(step, S_FLAGS);
+    if ((flags & F_RESET) != 0) begin
+      apply_reset(1'b0);
+      check_reset_values();
+      write_register(IRQ_ENABLE, DONE | LOAD_DONE);
+    end
     if ((flags & F_QUICK) != 0) begin
       quick_start(step);
       return;
@@ -909,6 +947,18 @@ module icp_tb;
   task automatic test_limits();
     run_accesses();
     run_steps();
+  endtask
+
+  // Small sets whose solve result is exact, each loaded after a reset
+  task automatic test_exact();
+    int counted;
+
+    pose_in_one_line = 1'b1;
+    for (int step = 0; step < MAX_STEPS && step_word(step, S_FLAGS) != 0; step++) begin
+      counted = mismatches;
+      run_step(step);
+      $display("exact step %0d: %0d mismatches", step, mismatches - counted);
+    end
   endtask
 
   // Resets in mid-traffic, each followed by an access as soon as the port
@@ -1346,6 +1396,7 @@ module icp_tb;
         "workload": test_workload();
         "stream": test_stream();
         "limits": test_limits();
+        "exact": test_exact();
         "reload", "converge", "maps", "degenerate", "burst", "search": run_steps();
         default: begin
           $display("BENCH FAIL: unknown test %s", test);
