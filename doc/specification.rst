@@ -226,7 +226,7 @@ pose (R, t) the mapped point is p' = R p + t, so
 
 The translation cancels, so the solver forms the covariance of the unmapped
 sums exactly and multiplies it by R. For the same reason the composed
-translation needs no mapped sum (7.8). The result equals the mapped form,
+translation needs no mapped sum (7.9). The result equals the mapped form,
 with fewer rounding steps.
 
 7.3 Covariance
@@ -499,15 +499,50 @@ the wait for them.
 7.11 Accuracy
 -------------
 
-With exact pairs from random rotations and point sets, the new rotation
-agrees with a double-precision solve of the same sums within 10^-7 on every
-entry (about 2^-23; 4.5 x 10^-8 was the largest seen in 300 cases) and the
-translation within 10^-4 units. Four sweeps already reach this and three do
-not (up to 5 x 10^-5), so five sweeps keep one sweep of margin. A scan that
-is a map of 24 small clusters turned by 5 degrees of yaw and shifted by
-(60, -35, 12) units registers to the true pose within a few 4 mm units
-after three iterations (0.9 units for the default scene). ``python3 -m
-model.solver`` repeats these checks.
+Accuracy is measured on exact pairs from random rotations and random
+point sets within 300, 3,000 or 15,000 units of the origin, rounded to the
+coordinate grid, under a random current pose. The new pose is compared
+with Horn's method in double precision on the same sums, in 2,100 cases of
+each of 12 set sizes from 3 to 2,048 pairs. The table below gives the
+largest error of a rotation entry and of the translation, and the number
+of cases above 10^-7 and 10^-4 units, for five sweeps.
+
+.. table:: Accuracy against a double-precision solve
+
+   ====================  ======  ==============  =====  ==============  =====
+   Cases                 Number  Rotation entry  Above  Translation     Above
+                                                 10^-7  (units)         10^-4
+   ====================  ======  ==============  =====  ==============  =====
+   3 pairs                2,100  1.5 x 10^-5       350  6.1 x 10^-2       668
+   4 to 8 pairs          10,500  3.5 x 10^-6        81  3.0 x 10^-3     1,307
+   12 pairs               2,100  6.6 x 10^-8         0  4.9 x 10^-4        94
+   20 to 2,048 pairs     10,500  5.3 x 10^-8         0  2.3 x 10^-4        25
+   200 to 2,048 pairs     6,300  4.9 x 10^-8         0  5.7 x 10^-5         0
+   gap of 2^26 or more   21,210  7.5 x 10^-8         0  6.2 x 10^-4       978
+   ====================  ======  ==============  =====  ==============  =====
+
+From 20 pairs on, every entry of the new rotation is within 10^-7 of the
+double-precision solve. Smaller sets can have a small eigenvalue gap, and
+the rotation error grows about as the inverse of the gap, because N' is
+rounded to integers below 2^27 (7.4). From three pairs, the bound holds
+for every solve whose gap lambda1 - lambda2 is 2^26 or more, which
+EIGEN_GAP = 2^26 (f = 1 in 7.8) enforces.
+
+The translation error is the rotation error carried through the mean of
+p, plus less than 2^-16 units from the truncating divider, so it grows
+with the distance of that mean from the origin. For the sets above, which
+are centred on the origin, the translation is within 10^-4 units from 200
+pairs on.
+
+Six sweeps give the same pose as five in every case. Four sweeps keep
+the rotation within 10^-7 from 20 pairs on, but leave 12 solves with a gap
+of 2^26 or more above it (up to 6.5 x 10^-5), and three leave rotation
+errors up to 6.6 x 10^-4 from 200 pairs on. A scan that is a map of 24
+small clusters turned by 5 degrees of yaw and shifted by (60, -35, 12)
+units registers to the true pose within a few 4 mm units after three
+iterations (0.9 units for the default scene). ``python3 -m model.solver
+--trials 2100`` repeats these figures, and its default of 50 cases a size
+checks the same bounds.
 
 8 Throughput
 ============

@@ -479,6 +479,341 @@ def check_registration(checks, generator):
     checks.finish()
 
 
+# ---------------------------------------------------------------------------
+# solver against its integer definitions
+# ---------------------------------------------------------------------------
+
+INT32_MIN = -(1 << 31)
+INT32_MAX = (1 << 31) - 1
+SOLVER_SWEEPS = 5
+SOLVER_PAIRS = ((0, 1), (0, 2), (0, 3), (1, 2), (1, 3), (2, 3))
+
+
+def word_field(value, low, width):
+    """Bits low + width - 1 to low of value, as a signed number."""
+    value = (value >> low) & ((1 << width) - 1)
+    return value - (1 << width) if value >> (width - 1) else value
+
+
+def rounded(total, shift):
+    """A 64-bit sum of products, rounded at shift and saturated to 32 bits."""
+    total = word_field(total, 0, 64)
+    if shift:
+        total = (total + (1 << (shift - 1))) >> shift
+    return min(max(total, INT32_MIN), INT32_MAX)
+
+
+def top_set_bit(values):
+    combined = 0
+    for value in values:
+        combined |= value if value >= 0 else -value - 1
+    return combined.bit_length() - 1
+
+
+def seed_entry(index):
+    """floor(1024 / sqrt(u) + 0.5), found exactly: the largest T with (2T - 1)^2 u <= 2^22."""
+    if index < 64:
+        middle = Fraction(129 + 2 * index, 128)
+    else:
+        middle = Fraction(129 + 2 * (index - 64), 64)
+    limit = math.isqrt((1 << 22) * middle.denominator // middle.numerator)
+    return (limit + 1) // 2
+
+
+SEED_ENTRIES = [seed_entry(index) for index in range(128)]
+
+
+def reciprocal_root(x):
+    if x >= 1 << 30:
+        y = SEED_ENTRIES[(x >> 24) & 63] << 20
+    elif x >= 1 << 29:
+        y = SEED_ENTRIES[64 + ((x >> 23) & 63)] << 21
+    elif x >= 1 << 28:
+        y = SEED_ENTRIES[(x >> 22) & 63] << 21
+    else:
+        y = ONE
+    for _ in range(2):
+        a = rounded(x * y, 30)
+        b = rounded(y * y, 31)
+        y = rounded(3 * (1 << 29) * y - a * b, 30)
+    return y
+
+
+def divide(dividend, divisor, invert=False):
+    negative = (dividend < 0) ^ (divisor < 0) ^ invert
+    if abs(dividend) < abs(divisor) << 31:
+        quotient = abs(dividend) // abs(divisor)
+    else:
+        quotient = INT32_MAX
+    return -quotient if negative else quotient
+
+
+def reference_solve(sums, pose, eigen_gap):
+    """New pose and degenerate flag, written directly from the integer
+    definitions of the function specification, sections 7.3 to 7.9, with
+    the intermediate values that the checks look at."""
+    pose = [word_field(word, 0, 32) for word in pose]
+    details = {}
+    if word_field(sums[0], 0, 64) < 3:
+        return pose, True, details
+    n = word_field(sums[0], 0, 32)
+    sp = [word_field(sums[1 + i], 0, 32) for i in range(3)]
+    sq = [word_field(sums[4 + j], 0, 32) for j in range(3)]
+    rotation = [pose[3 * i:3 * i + 3] for i in range(3)]
+
+    # covariance and its block scale
+    covariance = [[0] * 3 for _ in range(3)]
+    for i in range(3):
+        for j in range(3):
+            cross = sums[7 + 3 * i + j]
+            high = word_field(cross, 24, 32)
+            low = cross & 0xFFFFFF
+            covariance[i][j] = word_field(n * high * (1 << 24) + n * low - sp[i] * sq[j], 0, 64)
+    scale_m = max(top_set_bit(value for row in covariance for value in row) - 29, 0)
+    scaled = [[value >> scale_m for value in row] for row in covariance]
+
+    # Horn's matrix and its scale
+    h = [[sum(rotation[i][k] * scaled[k][j] for k in range(3)) for j in range(3)] for i in range(3)]
+    horn = {
+        (0, 0): h[0][0] + h[1][1] + h[2][2], (0, 1): h[1][2] - h[2][1],
+        (0, 2): h[2][0] - h[0][2], (0, 3): h[0][1] - h[1][0],
+        (1, 1): h[0][0] - h[1][1] - h[2][2], (1, 2): h[0][1] + h[1][0],
+        (1, 3): h[2][0] + h[0][2], (2, 2): -h[0][0] + h[1][1] - h[2][2],
+        (2, 3): h[1][2] + h[2][1], (3, 3): -h[0][0] - h[1][1] + h[2][2],
+    }
+    horn = {entry: word_field(value, 0, 64) for entry, value in horn.items()}
+    scale_n = max(top_set_bit(horn.values()) - 26, 0)
+    a = [[0] * 4 for _ in range(4)]
+    for (p, q), value in horn.items():
+        a[p][q] = a[q][p] = rounded(value, scale_n)
+    details.update(scale_m=scale_m, scale_n=scale_n)
+
+    # Jacobi sweeps
+    v = [[ONE if row == column else 0 for column in range(4)] for row in range(4)]
+    skipped = 0
+    for _ in range(SOLVER_SWEEPS):
+        for p, q in SOLVER_PAIRS:
+            # a skipped rotation forces c = 1 and s = 0, which change no entry
+            if a[p][q] == 0:
+                skipped += 1
+                continue
+            d = a[q][q] - a[p][p]
+            e = 2 * a[p][q]
+            k = min(max(29 - top_set_bit((d, e)), 0), 30)
+            d_scaled = d << k
+            e_scaled = e << k
+            x = rounded(d_scaled * d_scaled + e_scaled * e_scaled, 30)
+            g = reciprocal_root(x)
+            denominator = rounded(abs(d_scaled) * ONE + x * g, 31)
+            y = rounded((1 << 60) + abs(d_scaled) * g, 31)
+            t = divide(e_scaled << 29, denominator, d_scaled < 0)
+            inverse_root = reciprocal_root(y)
+            c = rounded(y * inverse_root, 30)
+            s = rounded(t * c, 30)
+
+            app, aqq, apq = a[p][p], a[q][q], a[p][q]
+            a[p][p] = rounded(app * ONE - t * apq, 30)
+            a[q][q] = rounded(aqq * ONE + t * apq, 30)
+            a[p][q] = a[q][p] = 0
+            for r in range(4):
+                if r not in (p, q):
+                    arp, arq = a[r][p], a[r][q]
+                    a[r][p] = a[p][r] = rounded(c * arp - s * arq, 30)
+                    a[r][q] = a[q][r] = rounded(s * arp + c * arq, 30)
+            for r in range(4):
+                vrp, vrq = v[r][p], v[r][q]
+                v[r][p] = rounded(c * vrp - s * vrq, 30)
+                v[r][q] = rounded(s * vrp + c * vrq, 30)
+
+    # eigenvalue order and gap
+    values = [a[index][index] for index in range(4)]
+    largest = max(values)
+    column = values.index(largest)
+    gap = largest - sorted(values)[-2]
+    details.update(skipped=skipped, gap=gap)
+    if gap & 0xFFFFFFFF < eigen_gap & 0xFFFFFFFF:
+        return pose, True, details
+
+    # update and composition
+    w, x, y, z = (v[row][column] for row in range(4))
+    half = 1 << 59
+    delta = [
+        [rounded(half - y * y - z * z, 29), rounded(x * y - w * z, 29), rounded(x * z + w * y, 29)],
+        [rounded(x * y + w * z, 29), rounded(half - x * x - z * z, 29), rounded(y * z - w * x, 29)],
+        [rounded(x * z - w * y, 29), rounded(y * z + w * x, 29), rounded(half - x * x - y * y, 29)],
+    ]
+    details.update(delta=delta)
+    new_rotation = [[rounded(sum(delta[i][k] * rotation[k][j] for k in range(3)), 30) for j in range(3)]
+                    for i in range(3)]
+    count = sums[0] & 0x3FFFF
+    translation = []
+    for i in range(3):
+        numerator = word_field(sq[i] * ONE - sum(new_rotation[i][j] * sp[j] for j in range(3)), 0, 64)
+        translation.append(divide(numerator, count << 14))
+    return [value for row in new_rotation for value in row] + translation, False, details
+
+
+def pair_sums(pairs):
+    sums = [0] * 16
+    for p, q in pairs:
+        sums[0] += 1
+        for i in range(3):
+            sums[1 + i] += p[i]
+            sums[4 + i] += q[i]
+            for j in range(3):
+                sums[7 + 3 * i + j] += p[i] * q[j]
+    return sums
+
+
+def random_rotation(generator):
+    w, x, y, z = (generator.gauss(0.0, 1.0) for _ in range(4))
+    norm = w * w + x * x + y * y + z * z
+    return [[1 - 2 * (y * y + z * z) / norm, 2 * (x * y - w * z) / norm, 2 * (x * z + w * y) / norm],
+            [2 * (x * y + w * z) / norm, 1 - 2 * (x * x + z * z) / norm, 2 * (y * z - w * x) / norm],
+            [2 * (x * z - w * y) / norm, 2 * (y * z + w * x) / norm, 1 - 2 * (x * x + y * y) / norm]]
+
+
+def fixed_pose(rotation, translation):
+    return [round(rotation[i][j] * ONE) for i in range(3) for j in range(3)] + [round(c * 65536) for c in translation]
+
+
+def random_pose(generator):
+    if generator.random() < 0.2:
+        return list(icp.IDENTITY_POSE)
+    return fixed_pose(random_rotation(generator), [generator.uniform(-3000, 3000) for _ in range(3)])
+
+
+def moved_pairs(generator, points, rotation, shift, noise=0.0):
+    pairs = []
+    for p in points:
+        q = [sum(rotation[i][j] * p[j] for j in range(3)) + shift[i] + generator.uniform(-noise, noise)
+             for i in range(3)]
+        pairs.append((p, [min(max(round(c), icp.COORD_MIN), icp.COORD_MAX) for c in q]))
+    return pairs
+
+
+def random_points(generator, count, spread):
+    return [[generator.randint(-spread, spread) for _ in range(3)] for _ in range(count)]
+
+
+def compare_solve(checks, solve, sums, pose, gap, label):
+    """One solve of the model against the reference, word for word."""
+    expected, expected_degenerate, details = reference_solve(sums, pose, gap)
+    words, degenerate, _ = solve(sums, pose, gap)
+    differing = [index for index in range(12) if words[index] != expected[index]]
+    shown = ", ".join(f"word {index} model {words[index]} reference {expected[index]}" for index in differing[:3])
+    checks.expect(not differing and degenerate == expected_degenerate,
+                  f"{label}, {word_field(sums[0], 0, 64)} pairs, gap {gap}, s_N {details.get('scale_n')}:"
+                  f" degenerate model {int(degenerate)} reference {int(expected_degenerate)}"
+                  + (f", {len(differing)} words differ: {shown}" if differing else ""))
+    return details
+
+
+def gap_choice(number, gap):
+    """EIGEN_GAP for the number-th case: 0, 1, the gap itself, one above it
+    (degenerate by one) and all ones (degenerate only as an unsigned compare)."""
+    return (0, 1, gap, gap + 1, 0xFFFFFFFF)[number % 5]
+
+
+def check_solver_reference(checks, generator):
+    checks.start("solver, random sets and poses")
+    if importlib.util.find_spec(__package__ + ".solver") is None:
+        checks.expect(False, "model.solver is not present, so the check cannot run")
+        checks.finish()
+        return
+    from .solver import solve
+
+    for number in range(200):
+        count = generator.choice((3, 4, 10, 30, 100, 500, 2048, generator.randint(3, 2048)))
+        spread = generator.choice((50, 300, 3000, 15000, 32767))
+        points = random_points(generator, count, spread)
+        shift = [generator.uniform(-2000, 2000) for _ in range(3)]
+        pairs = moved_pairs(generator, points, random_rotation(generator), shift, generator.choice((0, 2, 50)))
+        if number % 6 == 5:
+            pairs = [(p, random_points(generator, 1, spread)[0]) for p, _ in pairs]
+        sums = pair_sums(pairs)
+        pose = random_pose(generator)
+        gap = reference_solve(sums, pose, 0)[2]["gap"]
+        compare_solve(checks, solve, sums, pose, gap_choice(number, gap), f"case {number}")
+    checks.finish()
+
+    checks.start("solver, 3 to 8 exact pairs, s_M = 0")
+    for number in range(180):
+        points = random_points(generator, 3 + number % 6, generator.choice((5, 30, 200, 1000)))
+        shift = [generator.uniform(-2000, 2000) for _ in range(3)]
+        sums = pair_sums(moved_pairs(generator, points, random_rotation(generator), shift))
+        details = compare_solve(checks, solve, sums, random_pose(generator), number % 2, f"case {number}")
+        checks.expect(details["scale_m"] == 0, f"case {number}: s_M {details['scale_m']}")
+    checks.finish()
+
+    checks.start("solver, every pair on one point (M = 0)")
+    identity = [[ONE if i == j else 0 for j in range(3)] for i in range(3)]
+    for number in range(10):
+        p = random_points(generator, 1, 32767)[0]
+        q = random_points(generator, 1, 32767)[0]
+        sums = pair_sums([(p, q)] * generator.randint(3, 2048))
+        pose = random_pose(generator)
+        details = compare_solve(checks, solve, sums, pose, 0, f"case {number}")
+        checks.expect(details["skipped"] == 6 * SOLVER_SWEEPS and details["delta"] == identity,
+                      f"case {number}: {details['skipped']} rotations skipped, dR {details['delta']}")
+        compare_solve(checks, solve, sums, pose, 1, f"case {number}")
+    checks.finish()
+
+    checks.start("solver, degenerate and near-degenerate sets")
+    for number in range(150):
+        kind = number % 5
+        count = generator.randint(3, 600)
+        if kind in (0, 1):
+            direction = random_points(generator, 1, 40)[0]
+            base = random_points(generator, 1, 2000)[0]
+            noise = 0 if kind == 0 else 1
+            points = [[base[i] + step * direction[i] + generator.randint(-noise, noise) for i in range(3)]
+                      for step in range(-(count // 2), count - count // 2)]
+        elif kind == 2:
+            ends = random_points(generator, 2, 9000)
+            points = [ends[step % 2] for step in range(count)]
+        elif kind == 3:
+            points = [[generator.randint(-5000, 5000), generator.randint(-5000, 5000), generator.randint(-1, 1)]
+                      for _ in range(count)]
+        else:
+            points = random_points(generator, 3, 3000)
+            points[2] = [(points[0][i] + points[1][i]) // 2 + generator.randint(-1, 1) for i in range(3)]
+        shift = [generator.uniform(-2000, 2000) for _ in range(3)]
+        sums = pair_sums(moved_pairs(generator, points, random_rotation(generator), shift))
+        pose = random_pose(generator)
+        gap = reference_solve(sums, pose, 0)[2]["gap"]
+        compare_solve(checks, solve, sums, pose, gap_choice(number, gap), f"case {number} kind {kind}")
+    for count in (0, 1, 2):
+        sums = pair_sums(moved_pairs(generator, random_points(generator, count, 900), random_rotation(generator), [0, 0, 0]))
+        compare_solve(checks, solve, sums, random_pose(generator), 0, "guard")
+    sums = pair_sums(moved_pairs(generator, random_points(generator, 100, 900), random_rotation(generator), [0, 0, 0]))
+    sums[0] |= 1 << 63
+    compare_solve(checks, solve, sums, random_pose(generator), 0, "guard, SUM_N negative")
+    checks.finish()
+
+    # The corners of a cube turned by a rotation with no entry above 2/3 in
+    # magnitude, at the converged pose, put 4.3 x 2^60 in N00, so s_N = 36.
+    checks.start("solver, large sums (s_N 33 to 36)")
+    cube_rotation = [[-2 / 3, -2 / 3, 1 / 3], [-2 / 3, 1 / 3, -2 / 3], [1 / 3, -2 / 3, -2 / 3]]
+    cube = [[x, y, z] for x in (-19560, 19560) for y in (-19560, 19560) for z in (-19560, 19560)]
+    scales = set()
+    for number in range(60):
+        if number == 0:
+            rotation = cube_rotation
+            points = cube * 256
+        else:
+            rotation = random_rotation(generator)
+            points = random_points(generator, generator.choice((2048, generator.randint(1000, 2048))),
+                                   generator.choice((12000, 18000)))
+        sums = pair_sums(moved_pairs(generator, points, rotation, [0, 0, 0]))
+        pose = fixed_pose(rotation, [0, 0, 0]) if number % 2 == 0 else random_pose(generator)
+        gap = reference_solve(sums, pose, 0)[2]["gap"]
+        details = compare_solve(checks, solve, sums, pose, gap_choice(number, gap), f"case {number}")
+        scales.add(details["scale_n"])
+    checks.expect({33, 34, 35, 36} <= scales, f"cases reached s_N {sorted(scales)} only")
+    checks.finish()
+
+
 def main():
     parser = argparse.ArgumentParser(description="Self-check of the Chacora-ICP reference model.")
     parser.add_argument("--seed", type=int, default=1)
@@ -495,6 +830,7 @@ def main():
     check_accumulate(checks, generator)
     check_clamps(checks)
     check_registration(checks, generator)
+    check_solver_reference(checks, generator)
 
     print(f"selfcheck: {checks.count} checks, {checks.failures} failed, seed {arguments.seed}")
     return 1 if checks.failures else 0

@@ -4,6 +4,7 @@
 
 import argparse
 import math
+import os
 import random
 import sys
 
@@ -1166,36 +1167,76 @@ def apply_pose(pose, point):
             for i in range(3)]
 
 
-def check_accuracy(generator, trials, sweep_counts):
-    """Largest entry error of the new rotation and translation against the
-    double-precision solve of the same sums, for each sweep count."""
-    cases = []
-    for _ in range(trials):
-        truth = random_rotation(generator)
-        shift = [generator.uniform(-2000, 2000) for _ in range(3)]
-        spread = generator.choice((300, 3000, 15000))
-        count = generator.randint(3, 2048)
-        pairs = []
-        for _ in range(count):
-            p = [generator.randint(-spread, spread) for _ in range(3)]
-            q = [sum(truth[i][j] * p[j] for j in range(3)) + shift[i] for i in range(3)]
-            q = [min(max(int(round(c)), -32768), 32767) for c in q]
-            pairs.append((p, q))
-        pose = fixed_pose(random_rotation(generator), [generator.uniform(-100, 100) for _ in range(3)])
-        cases.append((sums_of(pairs), pose))
-    report = {}
-    for sweeps in sweep_counts:
-        worst_rotation = 0.0
-        worst_translation = 0.0
-        for sums, pose in cases:
-            new_pose, degenerate, _ = solve(sums, pose, 0, sweeps=sweeps)
-            rotation, translation = float_solve(sums, pose)
-            worst_rotation = max(worst_rotation, max(abs(new_pose[3 * i + j] / ONE - rotation[i][j])
-                                                     for i in range(3) for j in range(3)))
-            worst_translation = max(worst_translation, max(abs(new_pose[9 + i] / 65536 - translation[i])
-                                                           for i in range(3)))
-        report[sweeps] = (worst_rotation, worst_translation)
-    return report
+ACCURACY_SIZES = (3, 4, 5, 6, 7, 8, 12, 20, 50, 200, 1000, 2048)
+SWEEP_COUNTS = (3, 4, 5, 6)
+ROTATION_BOUND = 1e-7
+TRANSLATION_BOUND = 1e-4
+GAP_BOUND = 1 << 26
+
+
+def accuracy_case(generator, count):
+    """Exact pairs from a random rotation and point set, rounded to the
+    coordinate grid, under a random current pose."""
+    truth = random_rotation(generator)
+    shift = [generator.uniform(-2000, 2000) for _ in range(3)]
+    spread = generator.choice((300, 3000, 15000))
+    pairs = []
+    for _ in range(count):
+        p = [generator.randint(-spread, spread) for _ in range(3)]
+        q = [sum(truth[i][j] * p[j] for j in range(3)) + shift[i] for i in range(3)]
+        q = [min(max(int(round(c)), -32768), 32767) for c in q]
+        pairs.append((p, q))
+    pose = fixed_pose(random_rotation(generator), [generator.uniform(-100, 100) for _ in range(3)])
+    return sums_of(pairs), pose
+
+
+def accuracy_errors(case):
+    """Largest rotation entry and translation error against the
+    double-precision solve for each sweep count, the eigenvalue gap and
+    how far the translation error lies above its bound from the rotation."""
+    sums, pose = case
+    rotation, translation = float_solve(sums, pose)
+    mean = [sums[1 + j] / sums[0] for j in range(3)]
+    result = {}
+    for sweeps in SWEEP_COUNTS:
+        trace = {}
+        new_pose, _, _ = solve(sums, pose, 0, sweeps=None if sweeps == SWEEPS else sweeps, trace=trace)
+        rotation_errors = [[abs(new_pose[3 * i + j] / ONE - rotation[i][j]) for j in range(3)] for i in range(3)]
+        translation_errors = [abs(new_pose[9 + i] / 65536 - translation[i]) for i in range(3)]
+        # the truncating divider adds less than 2^-16 to the rotation error
+        # carried through the mean of p
+        excess = max(translation_errors[i] - sum(rotation_errors[i][j] * abs(mean[j]) for j in range(3))
+                     - 2.0 ** -16 for i in range(3))
+        result[sweeps] = (max(max(row) for row in rotation_errors), max(translation_errors), new_pose, excess)
+        if sweeps == SWEEPS:
+            machine = trace["machine"]
+            result["gap"] = machine.m1 - machine.m2
+    return sums[0], result
+
+
+def check_accuracy(generator, trials, jobs):
+    """Accuracy of every sweep count over trials cases of each set size."""
+    cases = [accuracy_case(generator, count) for count in ACCURACY_SIZES for _ in range(trials)]
+    if jobs > 1:
+        import multiprocessing
+        with multiprocessing.Pool(jobs) as pool:
+            return pool.map(accuracy_errors, cases, chunksize=4)
+    return [accuracy_errors(case) for case in cases]
+
+
+def accuracy_rows(results, sweeps):
+    """Largest errors and counts over the bounds, by set size and by gap."""
+    groups = [("3 pairs", lambda n, r: n == 3), ("4 to 8 pairs", lambda n, r: 4 <= n <= 8),
+              ("12 pairs", lambda n, r: n == 12), ("20 to 2048 pairs", lambda n, r: n >= 20),
+              ("200 to 2048 pairs", lambda n, r: n >= 200),
+              ("gap from 2^26, 3 to 2048 pairs", lambda n, r: r["gap"] >= GAP_BOUND)]
+    rows = []
+    for name, member in groups:
+        chosen = [r[sweeps] for n, r in results if member(n, r)]
+        rows.append((name, len(chosen), max((e[0] for e in chosen), default=0.0),
+                     sum(e[0] > ROTATION_BOUND for e in chosen), max((e[1] for e in chosen), default=0.0),
+                     sum(e[1] > TRANSLATION_BOUND for e in chosen)))
+    return rows
 
 
 def check_convergence(generator, iterations=3):
@@ -1247,7 +1288,9 @@ def check_degenerate(generator):
 def main():
     parser = argparse.ArgumentParser(description="Self-check of the solver model.")
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--trials", type=int, default=60)
+    parser.add_argument("--trials", type=int, default=50, help="accuracy cases of each set size")
+    parser.add_argument("--jobs", type=int, default=os.cpu_count() or 1,
+                        help="processes for the accuracy cases")
     parser.add_argument("--sweeps", type=int, default=SWEEPS, choices=(3, 4, 5, 6),
                         help="sweep count whose accuracy must pass")
     parser.add_argument("--program", metavar="FILE",
@@ -1264,11 +1307,21 @@ def main():
     for name, (length, loop, total) in program().block_cycles.items():
         print(f"  {name:16s} {length:4d} x {loop:2d} = {total:5d}")
 
-    report = check_accuracy(generator, arguments.trials, (3, 4, 5, 6))
+    results = check_accuracy(generator, arguments.trials, arguments.jobs)
     print("largest error against a double-precision solve (rotation entry, translation units):")
-    for sweeps, (rotation, translation) in report.items():
-        print(f"  {sweeps} sweeps: {rotation:.3e}  {translation:.3e}")
-    if report[arguments.sweeps][0] > 1e-7 or report[arguments.sweeps][1] > 1e-4:
+    print(f"  {'sweeps':6s}  {'set':30s}  {'cases':>6s}  {'rotation':>9s}  {'over':>5s}"
+          f"  {'translation':>11s}  {'over':>5s}")
+    for sweeps in SWEEP_COUNTS:
+        for name, cases, rotation, rotation_over, translation, translation_over in accuracy_rows(results, sweeps):
+            print(f"  {sweeps:6d}  {name:30s}  {cases:6d}  {rotation:9.2e}  {rotation_over:5d}"
+                  f"  {translation:11.2e}  {translation_over:5d}")
+    same = sum(result[SWEEPS][2] == result[SWEEPS + 1][2] for _, result in results)
+    print(f"  poses from {SWEEPS + 1} sweeps equal to those from {SWEEPS}: {same} of {len(results)}")
+    excess = max(result[arguments.sweeps][3] for _, result in results)
+    print(f"  translation error above the rotation error through the mean of p plus 2^-16: {excess:.1e}")
+    rows = {row[0]: row for row in accuracy_rows(results, arguments.sweeps)}
+    if (rows["20 to 2048 pairs"][3] or rows["gap from 2^26, 3 to 2048 pairs"][3]
+            or rows["200 to 2048 pairs"][5] or excess > 1e-9):
         print("FAIL accuracy")
         failures += 1
 
