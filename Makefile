@@ -124,8 +124,8 @@ $(TILE)/final.gds: $(TILE)/final.odb flow/tile/gds.py
 	$(call run_stage,$(TILE)/gds.log,$(PYTHON_EXE) flow/tile/gds.py $(TILE)/final.def $@)
 
 # One session per corner, so each view holds only its own corner's delays
-$(TILE)/icp_tile_%.lib: $(TILE)/final.odb flow/tile/views.tcl $(TILE_SDC)
-	$(call run_stage,$(TILE)/views_$*.log,$(TILE_ENV) CORNERS=$* $(OPENROAD) -no_init -no_splash -exit flow/tile/views.tcl)
+$(TILE)/icp_tile_%.lib: $(TILE)/final.odb flow/tile/views.tcl flow/handoff/port_pins.tcl flow/handoff/view_limits.py $(TILE_SDC)
+	$(call run_stage,$(TILE)/views_$*.log,$(TILE_ENV) CORNERS=$* PYTHON=$(PYTHON) $(OPENROAD) -no_init -no_splash -exit flow/tile/views.tcl)
 
 # Picture of the placed tile for the run records: TILE_PICTURE_STAGE=final
 # draws the routed tile

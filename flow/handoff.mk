@@ -76,12 +76,12 @@ $(H_TOP)/icp_top.lef: $(HANDOFF_TOP)/final.odb flow/handoff/abstract.tcl
 
 # One session per corner
 $(H_TOP)/icp_top_%.lib: $(HANDOFF_TOP)/final.odb $(HANDOFF_TOP)/final.spef flow/handoff/views.tcl \
-                        $(HANDOFF_TILE)/icp_tile.lef $(HANDOFF_TILE)/icp_tile_%.lib constraints/icp_top.sdc
+                        flow/handoff/port_pins.tcl flow/handoff/view_limits.py $(HANDOFF_TILE)/icp_tile.lef $(HANDOFF_TILE)/icp_tile_%.lib constraints/icp_top.sdc
 	@mkdir -p $(@D) $(HANDOFF_WORK)
 	$(call run_stage,$(HANDOFF_WORK)/views_icp_top_$*.log,DESIGN=icp_top BUILD_DIR=$(HANDOFF_WORK) CORNERS=$* \
 	  TILE_LEF=$(HANDOFF_TILE)/icp_tile.lef TILE_LIBERTY=$(HANDOFF_TILE)/icp_tile_%s.lib \
 	  HANDOFF_DB=$< HANDOFF_SPEF=$(HANDOFF_TOP)/final.spef HANDOFF_LIB=$@ \
-	  HANDOFF_VIEW_SDC=$(HANDOFF_WORK)/views_icp_top_$*.sdc \
+	  HANDOFF_VIEW_SDC=$(HANDOFF_WORK)/views_icp_top_$*.sdc PYTHON=$(PYTHON) \
 	  $(OPENROAD) -no_init -no_splash -threads 2 -exit flow/handoff/views.tcl)
 
 # ---------------------------------------------------------------------------

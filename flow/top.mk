@@ -120,8 +120,22 @@ TOP_ECO_INPUTS := $(TOP)/route.odb $(TOP)/route.spef flow/top/eco.tcl flow/top/e
 $(TOP)/eco.hash: $(TOP_ECO_INPUTS) FORCE
 	$(call content_stamp,$(TOP_ECO_INPUTS),$(TOP_TILE_DIGEST))
 
+# A session whose detailed routing stops on a pin without access point
+# names the pin, and the next session mirrors its cell: up to three
+# sessions, each from the routed database
 $(TOP)/eco.odb: $(TOP)/eco.hash
-	$(call run_stage,$(TOP)/eco.log,$(TOP_ENV) $(OPENROAD) -no_init -no_splash -exit flow/top/eco.tcl)
+	@rm -f $(TOP)/eco_no_access.txt $(TOP)/eco_session_*.log
+	@start=$$(date +%s); for session in 1 2 3; do \
+	  echo "run: eco session $$session: $(TOP_ENV) $(OPENROAD) -no_init -no_splash -exit flow/top/eco.tcl"; \
+	  if $(TOP_ENV) $(OPENROAD) -no_init -no_splash -exit flow/top/eco.tcl > $(TOP)/eco_session_$$session.log 2>&1; then \
+	    cp $(TOP)/eco_session_$$session.log $(TOP)/eco.log; \
+	    echo $$(( $$(date +%s) - start )) > $(TOP)/eco.seconds; \
+	    grep -h '^eco:' $(TOP)/eco.log; exit 0; \
+	  fi; \
+	  tail -20 $(TOP)/eco_session_$$session.log; \
+	  grep -q '^eco: pins without access point' $(TOP)/eco_session_$$session.log || \
+	    { echo "failed: see $(TOP)/eco_session_$$session.log"; exit 1; }; \
+	done; echo "failed: pins without access point after three sessions"; exit 1
 
 # A second round for markers that the ECO's routing left
 TOP_ECO2_INPUTS := $(TOP)/eco.odb flow/top/eco2.tcl flow/top/markers.tcl $(TOP_COMMON) $(TOP_SDC)

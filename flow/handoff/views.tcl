@@ -36,3 +36,19 @@ set_input_transition 0 [get_ports {clk clk_lite}]
 
 read_spef $::env(HANDOFF_SPEF)
 write_timing_model -library_name ${design}_$corner $::env(HANDOFF_LIB)
+
+# Pin limits, as on the tile's views
+source $flow_dir/handoff/port_pins.tcl
+set port_table [file rootname $view_sdc].ports
+write_port_pins $port_table
+set view_libs [concat [cell_libs $corner] $ram_lib [format $::env(TILE_LIBERTY) $corner]]
+set limits_status [catch {
+  exec $::env(PYTHON) $flow_dir/handoff/view_limits.py --view $::env(HANDOFF_LIB) \
+    --ports $port_table --spef $::env(HANDOFF_SPEF) \
+    --report [file rootname $view_sdc].limits {*}$view_libs
+} limits_text]
+puts $limits_text
+if {$limits_status} {
+  file delete $::env(HANDOFF_LIB)
+  error "views: no pin limits for the $corner view"
+}

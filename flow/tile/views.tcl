@@ -36,3 +36,17 @@ set_input_transition 0 [get_ports clk]
 # The timer sees extracted values only through a SPEF
 read_spef $build_dir/final.spef
 write_timing_model -library_name ${design}_$corner $build_dir/${design}_$corner.lib
+
+# Pin limits
+source $flow_dir/handoff/port_pins.tcl
+write_port_pins $build_dir/views_$corner.ports
+set limits_status [catch {
+  exec $::env(PYTHON) $flow_dir/handoff/view_limits.py --view $build_dir/${design}_$corner.lib \
+    --ports $build_dir/views_$corner.ports --spef $build_dir/final.spef \
+    --report $build_dir/views_$corner.limits {*}[concat [cell_libs $corner] $macro_libs]
+} limits_text]
+puts $limits_text
+if {$limits_status} {
+  file delete $build_dir/${design}_$corner.lib
+  error "views: no pin limits for the $corner view"
+}

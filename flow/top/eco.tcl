@@ -15,6 +15,7 @@ source [file join [file dirname [info script]] eco_rules.tcl]
 
 read_db $build_dir/route.odb
 file delete -force $build_dir/eco_drc.rpt
+set no_access_file $build_dir/eco_no_access.txt
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints
@@ -174,6 +175,34 @@ if {[llength $markers] > 0 || $route_violations == 0} {
     mend_route_markers $markers
     puts "eco: [llength $markers] routing markers, [dict size $mended_nets] nets routed again, [dict size $mirrored_cells] cells mirrored"
   }
+
+  # Pins that an earlier session of this stage could not reach (DRT-1231):
+  # their cells are mirrored on their sites, as for the markers above, and
+  # all their nets routed again. A second detailed_route in the session
+  # that stopped does not start from the database as stored, so the retry
+  # is a new session.
+  if {[file exists $no_access_file]} {
+    set unreachable [split [string trim [exec cat $no_access_file]] "\n"]
+    foreach pin_name $unreachable {
+      set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
+      }
+      if {$inst eq "NULL" || [$inst getPlacementStatus] ne "PLACED"} {
+        error "eco: no placed cell for the unreachable pin $pin_name"
+      }
+      if {![dict exists $mirrored_cells [$inst getName]]} {
+        set box [$inst getBBox]
+        set x0 [$box xMin]
+        set y0 [$box yMin]
+        $inst setOrient [mirrored [$inst getOrient]]
+        $inst setLocation $x0 $y0
+        dict set mirrored_cells [$inst getName] 1
+      }
+    }
+    puts "eco: [llength $unreachable] pins without access point in an earlier session, [dict size $mirrored_cells] cells mirrored"
+  }
   # Structural rules (eco_rules.tcl), on the extracted parasitics: the
   # clock rules read arrival and slew before anything else changes
   set lifted [eco_lift_late_port_registers 70.0]
@@ -274,7 +303,26 @@ if {[llength $markers] > 0 || $route_violations == 0} {
   # The router's stubborn-tile passes from iteration 11 on took more than
   # 33 GB on the whole top, so the ECO's routing ends after iteration 10
   global_route -end_incremental -allow_congestion
-  detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1 -droute_end_iter 10
+  utl::teeStringBegin
+  set route_failed [catch {
+    detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1 -droute_end_iter 10
+  } route_message]
+  set route_text [utl::teeStringEnd]
+  if {$route_failed} {
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} "$route_text\n$route_message"]
+    if {[llength $pins] == 0} {
+      error "eco: detailed_route: $route_message"
+    }
+    set named {}
+    foreach {line pin_name} $pins {
+      dict set named $pin_name 1
+    }
+    set out [open $no_access_file a]
+    puts $out [join [dict keys $named] "\n"]
+    close $out
+    puts "eco: pins without access point: [dict size $named] (written to $no_access_file for the next session)"
+    error "eco: detailed_route stopped on a pin without access point"
+  }
   global_connect
   # The database is written before extraction: extract_parasitics changes
   # the wires as stored, and a database written after it makes a later
