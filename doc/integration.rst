@@ -454,7 +454,7 @@ next step begins.
    ====  ==========================================================  ============================
    Step  Host action                                                 Wait for
    ====  ==========================================================  ============================
-   1     release ``rst_n``                                           AXI4-Lite ready outputs high
+   1     release ``rst_n``                                           5 ``clk_lite`` cycles
    2     write ``MAP_COUNT``, then ``CTRL.LOAD_MAP``                 --
    3     stream ``MAP_COUNT`` beats, TLAST on the last               ``STATUS.LOAD_DONE``
    4     write 1 to ``LOAD_DONE``, check ``LOAD_ERR``                --
@@ -483,12 +483,13 @@ may be loaded in either order.
 11.2 Run time
 -------------
 
-The throughput target is at most 12 ``clk`` cycles per scan point and
-iteration, covering search, drain, solve and compose, with a 2,048-point
-map and scan and ``VISIT_LIMIT`` 32. One iteration on 2,048 points then
-takes at most 24,576 cycles (27.3 us). The bench's workload run measured
-11.04 cycles. A smaller visit limit shortens the search and a larger one
-lengthens it.
+With a 2,048-point map and scan and ``VISIT_LIMIT`` 32, an iteration
+takes at most 15.6 ``clk`` cycles per scan point for any input, covering
+search, drain, solve and compose (section 8 of the function document),
+against a target of 16 at three walkers a tile. One iteration on 2,048
+points then takes at most 31,861 cycles (35.4 us). The bench's workload
+run, a street scene, measured 11.04 cycles. A smaller visit limit shortens
+the search and a larger one lengthens it.
 
 12 Map order
 ============

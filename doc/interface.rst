@@ -73,9 +73,9 @@ on, and until the release reaches the domain:
   and take their reset values.
 
 A transfer in flight on the AXI4-Lite port when the reset asserts is
-dropped, without a response. The host must reset its master as well. The
-first transfer after release may start in the first ``clk_lite`` cycle in
-which the ready outputs are high.
+dropped, without a response. The host must reset its master as well. A
+transfer may be presented at any time. The first after release is accepted
+at the fifth ``clk_lite`` edge that samples ``rst_n`` high, at the earliest.
 
 Memory contents (map and scan) are not cleared by reset.
 
@@ -171,14 +171,16 @@ even point k (an odd count, or TLAST early on an even beat) reads the word
 of points k and k + 1 and writes it back, so point k + 1 keeps its old
 contents.
 
-When the load ends, ``STATUS.LOAD_DONE`` is set and TREADY falls in the
-next cycle. A map node reaches the banks of all four tiles within 5
-``clk`` cycles of the stream input register, so a registration may start
-as soon as ``LOAD_DONE`` is seen.
-
-TREADY may be high in every cycle of a load. The port holds no more than
-one beat, so back-pressure from the host (TVALID low) only delays the
+TREADY rises at the second ``clk`` edge after the command's write is
+accepted and stays high until the beat with TLAST. The port holds no more
+than one beat, so back-pressure from the host (TVALID low) only delays the
 load.
+
+TREADY falls in the cycle after the beat with TLAST, and
+``STATUS.LOAD_DONE`` is set at most 6 ``clk`` cycles after that beat. A map
+node reaches the banks of all four tiles within 5 ``clk`` cycles of the
+stream input register, so a registration may start as soon as
+``LOAD_DONE`` is seen.
 
 5 Registers
 ===========
@@ -200,21 +202,26 @@ are seen. The slave accepts a read when no read data is waiting, with
 ``s_axil_arready`` high for one cycle in the ``clk_lite`` cycle after
 ``s_axil_arvalid`` is seen. A read and a write presented in the same cycle
 are therefore accepted in the same cycle. The slave holds at most one
-write and one read.
+write and one read. A response counts as waiting in the cycle in which it
+is taken, so the next write (read) is accepted at the second ``clk_lite``
+edge after that handshake, at the earliest.
 
 5.2 Ownership
 -------------
 
 The engine is either idle, loading or registering. ``icp_control`` decides
-every change between these states.
+every change between these states. A command takes effect at the
+``clk_lite`` edge that accepts it. Writes and reads accepted at later edges
+see the new state.
 
 * ``CTRL.LOAD_MAP``, ``CTRL.LOAD_SCAN`` or ``CTRL.START`` written while the
   engine is not idle is ignored and sets ``STATUS.CMD_REJECTED``. A load
   therefore never overlaps a registration, and TREADY stays low.
 * A write to any configuration or pose register (``MAP_COUNT`` to
-  ``POSE_T2``) while the engine is registering is ignored and sets
-  ``STATUS.CMD_REJECTED``. The registers are read by the engine during the
-  whole registration, so they must not change.
+  ``EIGEN_GAP``, ``POSE_R00`` to ``POSE_T2``) while the engine is
+  registering is ignored and sets ``STATUS.CMD_REJECTED``. The registers
+  are read by the engine during the whole registration, so they must not
+  change.
 * Writes to ``MAP_COUNT`` and ``SCAN_COUNT`` during a load are ignored and
   set ``STATUS.CMD_REJECTED``.
 * ``STATUS`` and ``IRQ_ENABLE`` may be written at any time.
@@ -300,10 +307,14 @@ STATUS:
 
 A sticky bit is set by its event and cleared by writing 1. If an event and
 a clearing write meet in the same ``clk_lite`` cycle, the event wins and
-the bit stays set. ``irq`` is high while any sticky bit of STATUS (bits 2
-to 6) is set together with its bit in ``IRQ_ENABLE``. ``irq`` comes from a
-``clk_lite`` register, one cycle after the condition. ``IRQ_ENABLE`` holds
-bits 6 to 2 only, and its other bits read as 0.
+the bit stays set. CMD_REJECTED is set at the ``clk_lite`` edge that
+accepts a refused register write, and one ``clk_lite`` edge later for a
+refused command. BUSY and LOADING clear one ``clk_lite`` cycle before DONE
+and LOAD_DONE are set. The end of a registration or load is therefore
+marked by DONE or LOAD_DONE. ``irq`` is high while any sticky bit of
+STATUS (bits 2 to 6) is set together with its bit in ``IRQ_ENABLE``.
+``irq`` comes from a ``clk_lite`` register, one cycle after the condition.
+``IRQ_ENABLE`` holds bits 6 to 2 only, and its other bits read as 0.
 
 ``ITER_DONE`` counts the iterations completed since the last ``START``.
 ``QUERY_COUNT`` is copied with the sums at the end of each drain.
@@ -440,7 +451,8 @@ each, as the data does.
    Port        Width  Direction  Function
    ==========  =====  =========  ==============================================
    clk         1      in         core clock
-   rst_n       1      in         reset, active low, synchronous to clk
+   rst_n       1      in         reset, active low, synchronous to clk,
+                                 held low for at least 16 clk cycles
    tile_id     2      in         tile number, tied at the top
    bcast_in    80     in         broadcast bus
    qry_credit  1      out        one pulse per freed query slot

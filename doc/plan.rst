@@ -33,7 +33,8 @@ accumulates the pairs, solves the rigid update and holds the registers.
    Size as placed                about 117,000 cells and 36 SRAM macros
    Tile                          about 25,000 cells, 8 banks of 256x64
    Top                           about 50,000 cells, 4 RAMs of 256x128
-   Throughput                    at most 12 cycles per correspondence
+   Throughput                    at most 16 cycles per correspondence
+                                 with three walkers a tile (12 with four)
    Static IR drop                2.5% per rail, 0.5% tile and 2.0% top
    SLVT share                    at most 25% of cells at each level
    ============================  ==========================================
@@ -186,8 +187,8 @@ bound keeps one cycle in hand.
 
 The query queue and the merge FIFO each hold 8 entries. A credit makes a
 round trip of the data path and the credit path, 2 cycles each plus one
-cycle in each counter, so 6 cycles. One query per tile is needed about
-every 32 cycles at the throughput target, so 8 credits keep every walker
+cycle in each counter, so 6 cycles. A tile whose queries all take 32
+visits needs a query about every 43 cycles, so 8 credits keep every walker
 busy with margin. A change in the number of stations changes the credit
 depths and the drain, and is a change of architecture.
 

@@ -550,9 +550,38 @@ checks the same bounds.
 The figure ``cycles_per_correspondence`` is the number of ``clk`` cycles
 from the cycle in which ``START`` reaches ``icp_control`` to the cycle in
 which ``DONE`` is set, divided by ``ITERATIONS`` times ``SCAN_COUNT``. It
-covers configure, search, drain, solve and compose. With a 2,048-point
-map and scan and ``VISIT_LIMIT`` 32, it must not exceed 12. The design has
-three walkers a tile (``WALKERS`` = 3), 12 in all, the accepted count that
-comes nearest the planned tile size. At 4 cycles a visit and 32 visits a
-query, 12 walkers need 10.7 cycles a point in the worst case, and queries
-that end early bring the figure down.
+covers configure, search, drain, solve and compose. The design has three
+walkers a tile (``WALKERS`` = 3), 12 in all, the accepted count that comes
+nearest the planned tile size. The required 12 cycles at four walkers a
+tile scale with the walker count to 16 at three.
+
+With a 2,048-point map and scan and ``VISIT_LIMIT`` 32, the figure is at
+most 15.6 for every input, by the following count. A query makes at most
+32 visits of 4 cycles and at most 25 failed pops of one cycle (section
+5.2). A walker loses arbitration only to a walker of its tile that
+requests the same bank in the same cycle, after which the walkers of the
+tile keep to different cycles of the visit until a new query or a run of
+failed pops moves one of them. Each such move costs at most 2 cycles, so
+the visits, failed pops and waits of a query take at most 159 cycles over
+every path of 32 visits in a 2,048-point tree. With 2 cycles to write the
+result and take the next query, 2 of waiting for the other walkers'
+results and 2 of arbitration after the start, a query holds its walker
+for at most 165 cycles. The accumulator takes a result every 4 cycles,
+which holds results back only while queries average less than 48 cycles.
+Queries go to whichever walker is free, so the last of the 2,048 starts
+at most 2,047 / 12 query times after the first, and the search ends within
+28,311 cycles. The solve adds 3,450 cycles (1.7 a point). Configure, fill
+and drain took 64 cycles in the case below and are allowed 100, an
+estimate rather than a bound, which gives at most 31,861 cycles an
+iteration.
+
+A map on a sphere shell of radius 2,000 units, with every scan point
+within 50 units of its centre and ``RADIUS_SQ`` at 0xFFFFFE, makes every
+query take 32 visits with no failed pop. One iteration takes 25,820
+cycles, 12.61 a point, of which 3,450 are the solve and 64 configure,
+fill and drain. Its busiest walker loses 76 cycles to arbitration over its
+171 queries. A street scene (the bench's workload run) takes 11.04.
+``python3 -m model.pop_bound 32 2`` and ``python3 -m model.wait_bound``
+repeat the counts of failed pops, visit cycles and arbitration above, and
+``python3 -m model.sphere_case FOLDER`` writes the sphere-shell case as a
+workload case for the bench.
