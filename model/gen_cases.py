@@ -1382,6 +1382,23 @@ def exact():
               config={"RADIUS_SQ": 0, "VISIT_LIMIT": 32, "ITERATIONS": 1, "EIGEN_GAP": 0}, reset=True,
               stated={"pairs": [(p, p, 0) for p in scan], "degenerate": False,
                       "solve_cycles": SOLVE_CYCLES_FULL, "pose_after": icp.IDENTITY_POSE})
+
+    # The box again, far west, under a pose shifted 32,767 units east, and
+    # the one map point far east. M = 0, so dR = I and R' = I, and the new
+    # translation (SQ - SP) / n = 33,500 units overflows the divider, which
+    # saturates it (Function, sections 7.7 and 7.9).
+    shift = 32767
+    target = (32000, 200, 300)
+    west = [(-1500 + dx, 200 + dy, 300 + dz) for dx in (-3, 3) for dy in (-3, 3) for dz in (-3, 3)]
+    pose = list(icp.IDENTITY_POSE)
+    pose[9] = shift << 16
+    pairs = [(p, target, (p[0] + shift - target[0]) ** 2 + (p[1] - target[1]) ** 2 + (p[2] - target[2]) ** 2)
+             for p in west]
+    saturated = list(icp.IDENTITY_POSE)
+    saturated[9] = 0x7FFFFFFF
+    case.step(map_points=[target], scan_points=west, config=dict(config, EIGEN_GAP=0), pose=pose, reset=True,
+              stated={"pairs": pairs, "degenerate": False, "solve_cycles": SOLVE_CYCLES_FULL,
+                      "pose_after": saturated})
     return case
 
 
