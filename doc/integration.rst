@@ -385,7 +385,11 @@ tile's clock pin ``clk``:
 * the earliest and latest register clock arrival behind ``clk``
   (min_clock_tree_path and max_clock_tree_path), which the top's tree
   balances against,
-* each pin's capacitance and the tile's area.
+* each pin's capacitance and the tile's area,
+* a max_transition on each input that the tile reads, the tightest limit
+  of the cell pins that it drives inside (320 ps on ASAP7), and a
+  max_capacitance on each output, its driver's limit less the wire and
+  pin load already inside (91.7 to 184.2 fF).
 
 It does not hold the paths between registers inside the tile, the port
 budgets, or power. In the reference run the tile's SS view gave 132.3 ps
@@ -398,7 +402,9 @@ OpenROAD and the platform's extraction rules. ASAP7 has one rule set, so
 one SPEF serves every corner. The session reads the tile's flow
 constraints (mode func with the scan controls free) without their
 driving cell, because a driving cell on ``clk`` would be counted into
-every arc.
+every arc. The pin limits let the top's repair and its electrical check
+judge the slew that the top delivers to each tile input and the load on
+each tile output. Inputs that the tile leaves unread carry no limit.
 
 10 Hand-off views
 =================
@@ -418,7 +424,7 @@ they serve.
    LEF                    abstract for chip floorplanning and routing: outline with
                           the notch, pins, blockages on every layer
    Liberty SS, TT, FF     timing model of the block for chip-level timing: setup at
-                          SS, hold at SS and FF
+                          SS, hold at SS and FF, with the pin limits of section 9
    Verilog                netlist of the routed block, tiles as instances, for
                           chip netlist assembly, LVS and gate-level simulation
    SPEF per corner        parasitics of the routed block for a flat chip-level run,

@@ -138,3 +138,18 @@ icp_top,grt,-4.9,-6.6,-22.0,0,,8758.4,2233c2f,394
 icp_top,route,-4.9,-6.6,-22.0,,0,8758.4,2233c2f,5166
 icp_top,eco,,,,,,,2233c2f,859
 icp_top,eco,10.0,0.0,3.8,,3899,8828.3,9ceb46f,4604
+icp_tile,synth,,,,,,3048.9,7c9c836,21
+icp_tile,floorplan,,,,,,3342.4,7c9c836,19
+icp_tile,place,28.7,0.0,-4.2,325,,4061.5,7c9c836,526
+icp_tile,cts,21.6,0.0,7.2,,,4250.4,7c9c836,70
+icp_tile,route,16.4,0.0,10.0,,0,4260.9,7c9c836,2786
+icp_tile,final,1.3,0.0,7.4,,0,4260.9,7c9c836,77
+icp_top,synth,,,,,,6813.3,fd708e9,73
+icp_top,floorplan,,,,,,7577.7,fd708e9,21
+icp_top,place,-41.0,-217.8,4.4,,,8198.0,fd708e9,1543
+icp_top,cts,17.6,0.0,6.4,,,8628.8,fd708e9,391
+icp_top,grt,-0.8,-1.1,-0.6,0,,8698.7,fd708e9,429
+icp_top,route,-0.8,-1.1,-0.6,,0,8698.7,fd708e9,3977
+icp_top,eco,11.0,0.0,-2.2,,0,8763.8,fd708e9,5198
+icp_top,eco2,,,,,0,8763.8,fd708e9,34
+icp_top,final,11.0,0.0,-2.2,,0,8763.8,fd708e9,268
