@@ -153,6 +153,9 @@ setup +11.0 ps and hold -2.2 ps by the flow's own two-corner estimate.
      fail hold/func/FF: -0.000824 ns (at least 0), u_accumulate/residual_q[30]_reg/QN to
        u_accumulate/residual[30]_reg/D; 1 of 18595 endpoints miss, by 0.000824 ns in all
      fail hold/shift/FF: the same path
+   FAIL  clocks  14 of 16 items passed
+     fail slew/func/TT: 71.048 ps (at most 60), u_accumulate/residual[1]_reg/CLK; 13 of 8935 pins over
+     fail slew/shift/TT: the same pins
 
 The tile's figures are those of release 1.0 (setup +1.3 ps, hold +7.7
 ps, 61.7 mW, IR 0.41%), as its layout is the same. At the top the
@@ -180,7 +183,12 @@ hold repair ended at +5.1 ps on its estimate. Its clock rule had moved
 15 of the accumulator's port registers onto the hold clock's branch net
 (clknet_3_2__leaf, now 21 loads and 35.4 fF), and once that net was
 routed again the leaves below it, which clock the capture register,
-came out later than the repair saw them.
+came out later than the repair saw them. The same 15 registers now hang
+on that branch net's routed wire, and 13 of them read 71.0 ps of clock
+slew at TT against 60 ps. Both misses thus come from the clock rule's
+move: hold repair judged the changed branch net on an estimate that came
+out short of its routed wire, and nothing in the ECO judges that net's
+clock slew before routing.
 
 The clock balance: the clock tree stage ended with the tiles' registers
 17.2 ps ahead of the top's at its estimate, inside its window of 8 +- 10
@@ -201,3 +209,14 @@ read -14.8 to -3.3 ps at SS.
   measured on the RTL and the model, not on this layout.
 - ``make handoff`` was not run on this build, so icp_top's views with
   pin limits were not built or read back.
+- The top's electrical check was not seen to fail on a layout with a slow
+  tile pin. A first scratch layout swapped the BUFx6f that drives
+  u_tile_se/res_credit for an INVxp33 with its wires kept (494 ps at the
+  pin by OpenSTA on the flow's SPEF), but sign-off's own extraction lost
+  the driver, whose pin no longer met the wire (the net's ``*CONN`` held
+  only the tile pin), so the check passed with and without the limits
+  and judged nothing. A second moved that buffer 280 um west and routed
+  its two nets again, but the router's iterations on the whole top took
+  about 20 minutes each, and the run was stopped for time after
+  iteration 0 (239 violations). Neither scratch layout is in the
+  repository.

@@ -35,14 +35,18 @@ checkout by `make signoff` (runs/rounding_pin_limits.rst), gave:
   (u_accumulate/residual_q[30]_reg to residual[30]_reg, between two
   gated branches of the accumulator's clock), in func and shift. The
   electrical check, which now reads the tile pins' limits, passes.
+- `icp_top`: clocks fails on clock slew, 71.0 ps at TT against 60 ps on
+  13 of the accumulator's register clock pins.
 - Own checks: flat timing fails on the same hold path (-0.8 ps at FF),
   and the clock balance fails at SS, the west tiles' registers 35.3 and
   37.3 ps ahead of the top's against 33 ps. The other eight pass.
 
-Each miss stands in signoff/pending with its cause. The hold miss needs
-a hold round on the routed database after the ECO's clock rule, and the
-balance a clock tree stage that allows for the shift between its
-estimate and the extraction (runs/rounding_pin_limits.rst, section 5).
+Each miss stands in signoff/pending with its cause. The hold miss and
+the clock slew come from one move of the ECO's clock rule, which hung 15
+late port registers of the accumulator on a branch net of its hold
+clock after hold repair had estimated it. The balance needs a clock tree
+stage that allows for the shift between its estimate and the extraction
+(runs/rounding_pin_limits.rst, section 5).
 Commits after fd708e9 add a bench step (a translation that saturates in
 the divider), the corrected documents and the records. None of them
 changes a file that the layout or its sign-off reads other than the
@@ -79,6 +83,9 @@ Known weaknesses, which no check that the project runs judges:
   after their mean) was set from the one run that it was read on. Its
   clock rule moves those registers after hold repair has estimated the
   branch that they join, which is where the top's hold miss lies.
+- The tile pins' limits are judged by the top's electrical check, but
+  that check has not yet been seen to fail on a layout with a slow tile
+  pin (runs/rounding_pin_limits.rst, section 6).
 - Signals that the sign-off modes hold constant (`scan_mode`, and
   `scan_en` in func) are not judged for slew. At the top's placement,
   `scan_mode` reached the east tiles at about 780 ps by the placement
