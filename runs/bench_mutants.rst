@@ -357,3 +357,18 @@ mutants on the benches of sections 4 and 6, unchanged since:
 Every survivor is one of those argued equivalent in sections 4 and 6. By
 the tile's own bench alone, which binds at a release, the tile's figures
 were 93.3% and 95.0%.
+
+8 The mended solver
+===================
+
+With Horn's matrix rounded at s_N (commit 7c9c836) and the case files
+regenerated, the top's ``signoff run --only mutants`` caught 27 of 30 and
+20 of 20. The new survivor held the divider's overflow flag at 0 after
+start (rtl/top/solver_divider.sv, line 80). Before the mend, the faulty
+rounding saturated the translation in several cases, and these had
+killed it; after it, no case overflowed the divider. The exact run's
+fourth step (commit 6b659d8) gives a new translation of 33,500 units,
+which the divider must saturate to 0x7FFFFFFF. On that bench the run
+caught 28 of 30 and 20 of 20 (1,055 s), and the survivors are the two
+argued equivalent in section 4. The whole sign-off run of commit fd708e9
+ran before that step was added, so its mutant figure is the earlier one.
