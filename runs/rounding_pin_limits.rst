@@ -111,8 +111,7 @@ cores, 47 GB) and ``make tile-gds`` built the tile to its GDS. The clone
 was then brought to commit fd708e9 and ``make signoff`` was run there
 with no variable set. The tile's stages from synthesis to GDS have the
 same inputs at both commits, so make kept them and started with the
-tile's views. Thread counts are the ones that the scripts pin. The run
-started at 23:10 and its last step ended after 03:10 UTC.
+tile's views. Thread counts are the ones that the scripts pin.
 
 .. code-block:: text
 
@@ -149,6 +148,12 @@ setup +11.0 ps and hold -2.2 ps by the flow's own two-corner estimate.
 .. code-block:: text
 
    SIGNOFF PASS icp_tile: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL icp_top (not signed off): 27 passed; failed: slack, clocks, record;
+     not applicable: lock, frozen, antenna, faults
+   figures: synth_cells=49716 cell_area_um2=8650.4 wire_length_um=6.259e+05 power_mw=290.01
+     setup_slack_ns=0.010967 hold_slack_ns=-0.000824
+   11 passed, 3 failed   (make signoff: the top's run, flat timing and the clock balance)
+
    FAIL  slack  40 of 42 items passed
      fail hold/func/FF: -0.000824 ns (at least 0), u_accumulate/residual_q[30]_reg/QN to
        u_accumulate/residual[30]_reg/D; 1 of 18595 endpoints miss, by 0.000824 ns in all
@@ -156,11 +161,18 @@ setup +11.0 ps and hold -2.2 ps by the flow's own two-corner estimate.
    FAIL  clocks  14 of 16 items passed
      fail slew/func/TT: 71.048 ps (at most 60), u_accumulate/residual[1]_reg/CLK; 13 of 8935 pins over
      fail slew/shift/TT: the same pins
+   FAIL  record  16 of 17 items passed
+     fail wire_length_um: 6.259e+05, recorded as 6.4055e+05 (within 1.28e+04)
 
 The tile's figures are those of release 1.0 (setup +1.3 ps, hold +7.7
 ps, 61.7 mW, IR 0.41%), as its layout is the same. At the top the
 electrical check, which now reads the tile pins' limits, passed at every
-corner and mode (13 of 13 items).
+corner and mode (13 of 13 items), and so did routing, DRC, LVS, IR drop,
+power (290.0 mW, an estimate), bench, coverage, gate-level simulation
+and mutants (27 of 30 and 20 of 20, before the bench step of section 2).
+The record check fails because the wire length moved 2.3% from release
+1.0's, and runs/signoff.csv was not renewed for a run that does not pass.
+The run started at 23:10 and ended at 03:41 UTC.
 
 The project's own checks on the same build:
 

@@ -36,7 +36,8 @@ checkout by `make signoff` (runs/rounding_pin_limits.rst), gave:
   gated branches of the accumulator's clock), in func and shift. The
   electrical check, which now reads the tile pins' limits, passes.
 - `icp_top`: clocks fails on clock slew, 71.0 ps at TT against 60 ps on
-  13 of the accumulator's register clock pins.
+  13 of the accumulator's register clock pins, and record on the wire
+  length (2.3% from release 1.0's). SIGNOFF FAIL, 27 checks passed.
 - Own checks: flat timing fails on the same hold path (-0.8 ps at FF),
   and the clock balance fails at SS, the west tiles' registers 35.3 and
   37.3 ps ahead of the top's against 33 ps. The other eight pass.
