@@ -53,6 +53,11 @@ the divider), the corrected documents and the records. None of them
 changes a file that the layout or its sign-off reads other than the
 bench's case data.
 
+`make ci` from a fresh clone of commit 7dac40e with an empty HOME passed
+10 of its 12 steps before this status was written; the two mutant steps
+were still running (the top's passed in a run of its own at 6b659d8,
+and the tile's design and bench are those of release 1.0).
+
 Still listed as a miss at both releases (signoff/pending): `xprop`. The
 four-state reset simulation runs on the RTL as elaborated by Yosys
 (`make check-xprop-elaborated`, which passes), because Icarus 13 does
