@@ -8,7 +8,8 @@
 # nets of the routing violations lose their wires and are routed again.
 # Before the repair by slew, load and slack, the rules of eco_rules.tcl
 # cut long wires, size the port buffers before the tiles, and mend the
-# clock misses that the trees left.
+# clock misses that the trees left: the tiles' balance against the
+# register tree, late port registers and slow clock legs.
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] eco_rules.tcl]
@@ -205,11 +206,12 @@ if {[llength $markers] > 0 || $route_violations == 0} {
   }
   # Structural rules (eco_rules.tcl), on the extracted parasitics: the
   # clock rules read arrival and slew before anything else changes
+  set tile_stages [eco_balance_tile_pairs BUFx4_ASAP7_75t_L 12.0 10.0 2]
   set lifted [eco_lift_late_port_registers 70.0]
   set spread [eco_spread_slow_clock_legs 65.0]
   set port_buffers [eco_port_buffers_to_blocks BUFx12f_ASAP7_75t_L]
   set repeaters [eco_repeat_long_wires BUFx12f_ASAP7_75t_L 150.0 100.0 50.0]
-  puts "eco: [llength $lifted] port registers clocked one level up, [llength $spread] clock buffers moved or sized,\
+  puts "eco: [llength $tile_stages] delay stages ahead of tile pairs, [llength $lifted] port registers clocked one level up, [llength $spread] clock buffers moved or sized,\
     [llength $port_buffers] port buffers made BUFx12f, [llength $repeaters] repeaters on long wires"
 
   # Setup first, on the extraction alone, with the parasitics that the

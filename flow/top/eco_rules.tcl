@@ -155,7 +155,15 @@ proc eco_repeat_long_wires {cell reach step group} {
 # ---------------------------------------------------------------------------
 # Port registers: the first register from an input port and the last one
 # before an output port, through buffers and inverters only, on nets of at
-# most 16 loads (the reset and scan-enable trees are not port paths).
+# most 16 loads. From an input, only a register's data pin D counts: the
+# leaves of the scan-enable and reset trees have 16 loads or fewer, and on
+# the route of commit fd708e9 the set held 117 registers of clk, 15 of
+# them accumulator registers reached at SE from a leaf of the scan-enable
+# tree. The rule moved those 15 onto one branch net, whose routed wire
+# then broke the clock slew limit and a hold check (runs/rounding_pin_limits.rst,
+# section 5). Sign-off holds scan_en constant in both modes, so those
+# are no port paths; with D alone the set holds 52 registers of clk,
+# against the 58 that sign-off counts.
 proc eco_port_registers {} {
   set block [ord::get_db_block]
   set registers {}
@@ -177,7 +185,8 @@ proc eco_port_registers {} {
           set toward [expr {$direction eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
           if {!$toward} continue
           if {[$master findMTerm CLK] ne "NULL"} {
-            if {[[$iterm getMTerm] getName] ne "CLK"} {
+            set pin_name [[$iterm getMTerm] getName]
+            if {$direction eq "INPUT" ? $pin_name eq "D" : $pin_name ne "CLK"} {
               dict set registers [$inst getName] $inst
             }
             continue
@@ -314,4 +323,127 @@ proc eco_spread_slow_clock_legs {limit} {
     dict set moved [$buffer getName] $buffer
   }
   return [dict values $moved]
+}
+
+# ---------------------------------------------------------------------------
+# Tile pairs against the register tree. The clock tree stage sets each
+# pair of tiles (one buffer drives the clock pins of two) against the
+# mean of the top's clk registers on placement estimates, the tiles'
+# registers taken as the pin's arrival plus the clock tree path of the
+# tile's slow Liberty. Extraction moves the two apart: on the flow of
+# commit fd708e9 the tree stage ended with the tiles 17.2 ps ahead, and
+# sign-off's layout put the west tiles' registers 35.3 and 37.3 ps ahead
+# of the top's mean at SS (make check-clocks, bound 33 ps) and 11.6 and
+# 13.5 ps ahead at FF, the east ones 27.6 and 27.0 ps ahead at SS and 6.1
+# and 6.7 ps behind at FF (runs/rounding_pin_limits.rst, section 5). The
+# tiles thus come out 24 to 34 ps later against the core at FF than at
+# SS, so the aim is AIM ps ahead at SS, which centres both corners in the
+# bound. Here the gap is judged on the extraction at the slow corner,
+# without the late derate of 5% that arrivals and the view's clock tree
+# path carry (the route of fd708e9 read 37.0 and 38.6 ps for the west
+# tiles so, against 35.3 and 37.3 at sign-off). A pair outside WINDOW of
+# the aim whose buffer is driven by one of the tree stage's delay stages
+# beside it takes one more stage of CELL on that short net while the
+# stage brings the gap nearer to the aim, up to LIMIT stages; a stage
+# that does not is taken out again. A pair without such a stage is only
+# reported: a stage on a long net would drop that net's extracted wire
+# from the judgement. Returns the stages added.
+proc eco_tile_insertion {} {
+  set file [open [format $::env(TILE_LIBERTY) slow]]
+  set text [read $file]
+  close $file
+  if {![regexp {pin\("clk"\).*?max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} \
+      $text -> delay]} {
+    error "eco: no max_clock_tree_path on the clk pin of the tile's slow view"
+  }
+  return $delay
+}
+
+# Mean late arrival of the top's registers of CLOCK
+proc eco_register_mean {clock} {
+  set total 0.0
+  set count 0
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1 || [get_name $clocks] ne $clock} continue
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  if {$count == 0} { error "eco: no registers on $clock" }
+  return [expr {$total / $count}]
+}
+
+# The top's register mean less the tiles' at the slow corner, without the
+# late derate (positive where the tiles are ahead)
+proc eco_tile_pair_gap {tiles insertion} {
+  set pins 0.0
+  foreach tile $tiles {
+    set pins [expr {$pins + [get_property [get_pins $tile/clk] arrival_max_rise]}]
+  }
+  return [expr {([eco_register_mean clk] - $pins / [llength $tiles] - $insertion) / 1.05}]
+}
+
+proc eco_balance_tile_pairs {cell aim window limit} {
+  set block [ord::get_db_block]
+  set insertion [eco_tile_insertion]
+  # tiles by the buffer that drives their clock pins
+  set pairs {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "icp_tile"} continue
+    set net [[$inst findITerm clk] getNet]
+    if {$net eq "NULL"} { error "eco: [$inst getName]/clk is not connected" }
+    set driver [eco_driver $net]
+    if {$driver eq "" || [string match *dbBTerm* $driver]} {
+      error "eco: the clock pin of [$inst getName] is not driven by a buffer"
+    }
+    dict lappend pairs [[$driver getInst] getName] [$inst getName]
+  }
+  if {[dict size $pairs] == 0} { error "eco: no tile found" }
+  set added {}
+  dict for {buffer_name tiles} $pairs {
+    set buffer [$block findInst $buffer_name]
+    set gap [eco_tile_pair_gap $tiles $insertion]
+    puts [format "eco: tiles %s behind %s: %.1f ps ahead of the registers at the slow corner, aim %.1f" \
+      [join $tiles ,] $buffer_name $gap $aim]
+    for {set stage 0} {$stage < $limit && abs($gap - $aim) > $window} {incr stage} {
+      set input [$buffer findITerm A]
+      set net [$input getNet]
+      set upper [eco_driver $net]
+      if {$upper eq "" || [string match *dbBTerm* $upper]
+          || [[[$upper getInst] getMaster] getName] ne $cell
+          || [llength [$net getITerms]] != 2
+          || [eco_distance [eco_pin_point $upper] [eco_pin_point $input]] > [ord::microns_to_dbu 10.0]} {
+        puts "eco: $buffer_name is not driven by a delay stage beside it; its tiles are not moved"
+        break
+      }
+      set name [format "%s_eco_delay_%d" $buffer_name $stage]
+      set box [$buffer getBBox]
+      set x [eco_um [expr {[$box xMin] - [ord::microns_to_dbu 1.5]}]]
+      set y [eco_um [expr {[$box yMin] - ($stage + 1) * [[$buffer getMaster] getHeight]}]]
+      insert_buffer -buffer_cell [lindex [get_lib_cells */$cell] 0] -net [get_nets [$net getName]] \
+        -load_pins [list [eco_sta_pin $input]] -location [list $x $y] -buffer_name $name -net_name ${name}_net
+      set delay [[eco_driver [$input getNet]] getInst]
+      if {![string match *${name}* [$delay getName]]} {
+        error "eco: delay stage $name was not made: $buffer_name/A is driven by [$delay getName]"
+      }
+      set trial [eco_tile_pair_gap $tiles $insertion]
+      if {abs($trial - $aim) >= abs($gap - $aim)} {
+        puts [format "eco: a delay stage behind %s would leave %.1f ps; not kept" $buffer_name $trial]
+        set output [$delay findITerm Y]
+        set short [$output getNet]
+        $input disconnect
+        [$delay findITerm A] disconnect
+        $output disconnect
+        $input connect $net
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $short
+        break
+      }
+      puts [format "eco: delay stage %s behind %s: %.1f ps ahead" [$delay getName] $buffer_name $trial]
+      set gap $trial
+      lappend added $delay
+    }
+  }
+  return $added
 }
