@@ -137,14 +137,28 @@ $(TOP)/eco.odb: $(TOP)/eco.hash
 	    { echo "failed: see $(TOP)/eco_session_$$session.log"; exit 1; }; \
 	done; echo "failed: pins without access point after three sessions"; exit 1
 
-# A second round for markers that the ECO's routing left
+# A second round for markers that the ECO's routing left, and for slew
+# and load on the ECO's extraction
 TOP_ECO2_INPUTS := $(TOP)/eco.odb flow/top/eco2.tcl flow/top/markers.tcl $(TOP_COMMON) $(TOP_SDC)
 
 $(TOP)/eco2.hash: $(TOP_ECO2_INPUTS) FORCE
 	$(call content_stamp,$(TOP_ECO2_INPUTS),$(TOP_TILE_DIGEST))
 
+# Up to three sessions, as for the ECO: a session that stops on a pin
+# without access point names it, and the next one mirrors its cell
 $(TOP)/eco2.odb: $(TOP)/eco2.hash
-	$(call run_stage,$(TOP)/eco2.log,$(TOP_ENV) $(OPENROAD) -no_init -no_splash -exit flow/top/eco2.tcl)
+	@rm -f $(TOP)/eco2_no_access.txt $(TOP)/eco2_session_*.log
+	@start=$$(date +%s); for session in 1 2 3; do \
+	  echo "run: eco2 session $$session: $(TOP_ENV) $(OPENROAD) -no_init -no_splash -exit flow/top/eco2.tcl"; \
+	  if $(TOP_ENV) $(OPENROAD) -no_init -no_splash -exit flow/top/eco2.tcl > $(TOP)/eco2_session_$$session.log 2>&1; then \
+	    cp $(TOP)/eco2_session_$$session.log $(TOP)/eco2.log; \
+	    echo $$(( $$(date +%s) - start )) > $(TOP)/eco2.seconds; \
+	    grep -h '^eco2:' $(TOP)/eco2.log; exit 0; \
+	  fi; \
+	  tail -20 $(TOP)/eco2_session_$$session.log; \
+	  grep -q '^eco2: pins without access point' $(TOP)/eco2_session_$$session.log || \
+	    { echo "failed: see $(TOP)/eco2_session_$$session.log"; exit 1; }; \
+	done; echo "failed: pins without access point after three sessions"; exit 1
 
 TOP_FINISH_INPUTS := $(TOP)/eco2.odb flow/top/finish.tcl $(TOP_COMMON) $(TOP_SDC)
 

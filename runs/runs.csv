@@ -153,3 +153,6 @@ icp_top,route,-0.8,-1.1,-0.6,,0,8698.7,fd708e9,3977
 icp_top,eco,11.0,0.0,-2.2,,0,8763.8,fd708e9,5198
 icp_top,eco2,,,,,0,8763.8,fd708e9,34
 icp_top,final,11.0,0.0,-2.2,,0,8763.8,fd708e9,268
+icp_top,eco,9.2,0.0,4.9,,0,8763.5,3577f77,4812
+icp_top,eco2,,,,,0,8763.5,3577f77,37
+icp_top,final,9.2,0.0,4.9,,0,8763.5,3577f77,309

@@ -1,5 +1,5 @@
 # ===========================================================================
-# eco2.tcl : icp_top second round of marker repair on the ECO's route
+# eco2.tcl : icp_top second round on the ECO's route: markers and slew
 # ===========================================================================
 #
 # The ECO stage mirrors the cell beside each marker that detailed routing
@@ -8,15 +8,29 @@
 # SE pin beside the VSS stack from the M2 rail to the M5 strap,
 # runs/top_closure.rst, section 19). This round moves the cell beside each
 # marker left by the ECO's detailed routing along its row, away from the
-# marker, and routes its nets and the marker's nets again. Timing is not
-# repaired here: the final stage extracts and reports it. With no marker
-# the database passes through unchanged.
+# marker, and routes its nets and the marker's nets again.
+#
+# It also repairs slew and load on the ECO's own extraction. The ECO
+# judges the nets that it changes on placement estimates, which underrate
+# extracted slew; on the flow of commit 3577f77 a net of the scan-enable
+# tree that the ECO's repeater rule had changed (eight BUFx24 loads) read
+# 320.7 ps at FF at sign-off against the 320 ps limit, and 313.6 ps at
+# SS (runs/rounding_pin_limits.rst, section 8). Here repair_design keeps
+# 5% of every limit in hand on the extracted parasitics; new and resized
+# cells are legalized alone and their nets routed again.
+#
+# Timing is not repaired here: the final stage extracts and reports it.
+# With no marker and nothing to repair the database passes through
+# unchanged. A session whose detailed routing stops on a pin without
+# access point (DRT-1231) names the pins in eco2_no_access.txt, and the
+# next session mirrors their cells before it routes, as the ECO does.
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] markers.tcl]
 
 read_db $build_dir/eco.odb
 file delete -force $build_dir/eco2_drc.rpt
+set no_access_file $build_dir/eco2_no_access.txt
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints
@@ -25,6 +39,14 @@ apply_dont_use
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_top_layer_adjustments
 set_global_routing_layer_adjustment M2-M5 0.20
+
+# The ECO's extraction of its route, written in its session after the
+# database; an ECO that routed nothing leaves the route's
+set spef $build_dir/route.spef
+if {[file exists $build_dir/eco_after.spef]
+    && [file mtime $build_dir/eco_after.spef] >= [file mtime $build_dir/eco.odb]} {
+  set spef $build_dir/eco_after.spef
+}
 
 # Markers of the ECO's route; the round is for a few only
 set eco_violations [lindex [split [exec cat $build_dir/eco.record] ,] 5]
@@ -39,6 +61,33 @@ if {$eco_violations > $mend_limit} {
   }
 }
 
+# Slew and load on the extraction. The placement estimate is set first so
+# that repair estimates the nets that it makes and changes, and the
+# extraction then replaces it on every other net.
+estimate_parasitics -placement
+read_spef $spef
+set electrical_before [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+array set master_before {}
+foreach inst [$block getInsts] {
+  set master_before([$inst getName]) [[$inst getMaster] getName]
+}
+global_route -start_incremental
+repair_design -slew_margin 5 -cap_margin 5
+set repaired {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists master_before($name)] || $master_before($name) ne [[$inst getMaster] getName]} {
+    dict set repaired $name $inst
+  }
+}
+puts "eco2: $electrical_before slew and load violations on $spef, [dict size $repaired] cells added or resized by repair with 5% in hand"
+
+# Pins that an earlier session of this stage could not reach
+set unreachable {}
+if {[file exists $no_access_file]} {
+  set unreachable [split [string trim [exec cat $no_access_file]] "\n"]
+}
+
 # The cell moves by 12 sites (0.648 um): the stack's M3 pad is 0.126 um
 # wide, and a scan flop's SE pin is about 1 um long, so the pin's end
 # leaves the pad's reach.
@@ -46,10 +95,39 @@ set shift [ord::microns_to_dbu 0.648]
 set reach [ord::microns_to_dbu 0.6]
 set changed_nets 0
 set violations $eco_violations
-if {[llength $markers] > 0} {
-  global_route -start_incremental
+if {[llength $markers] > 0 || [dict size $repaired] > 0 || [llength $unreachable] > 0} {
   set touched {}
   set moved {}
+  # every net of an added or resized cell
+  dict for {name inst} $repaired {
+    foreach iterm [$inst getITerms] {
+      set pin_net [$iterm getNet]
+      if {$pin_net ne "NULL"} { dict set touched [$pin_net getName] 1 }
+    }
+  }
+  # unreachable pins: their cells mirrored on their sites, all their nets
+  foreach pin_name $unreachable {
+    set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL" || [$inst getPlacementStatus] ne "PLACED"} {
+      error "eco2: no placed cell for the unreachable pin $pin_name"
+    }
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    $inst setOrient [dict get {R0 MY MY R0 MX R180 R180 MX} [$inst getOrient]]
+    $inst setLocation $x0 $y0
+    foreach iterm [$inst getITerms] {
+      set pin_net [$iterm getNet]
+      if {$pin_net ne "NULL"} { dict set touched [$pin_net getName] 1 }
+    }
+  }
+  if {[llength $unreachable] > 0} {
+    puts "eco2: [llength $unreachable] pins without access point in an earlier session, their cells mirrored"
+  }
   foreach marker $markers {
     lassign $marker layer x y nets
     set x [ord::microns_to_dbu $x]
@@ -90,10 +168,11 @@ if {[llength $markers] > 0} {
   }
   puts "eco2: [llength $markers] routing markers, [dict size $moved] cells moved"
 
-  # Legalize the moved cells alone
+  # Legalize the moved, added and resized cells alone
   set locked {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moved [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moved [$inst getName]]
+        && ![dict exists $repaired [$inst getName]]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -116,7 +195,26 @@ if {[llength $markers] > 0} {
   puts "eco2: $changed_nets nets routed again"
 
   global_route -end_incremental -allow_congestion
-  detailed_route -output_drc $build_dir/eco2_drc.rpt -verbose 1 -droute_end_iter 10
+  utl::teeStringBegin
+  set route_failed [catch {
+    detailed_route -output_drc $build_dir/eco2_drc.rpt -verbose 1 -droute_end_iter 10
+  } route_message]
+  set route_text [utl::teeStringEnd]
+  if {$route_failed} {
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} "$route_text\n$route_message"]
+    if {[llength $pins] == 0} {
+      error "eco2: detailed_route: $route_message"
+    }
+    set named {}
+    foreach {line pin_name} $pins {
+      dict set named $pin_name 1
+    }
+    set out [open $no_access_file a]
+    puts $out [join [dict keys $named] "\n"]
+    close $out
+    puts "eco2: pins without access point: [dict size $named] (written to $no_access_file for the next session)"
+    error "eco2: detailed_route stopped on a pin without access point"
+  }
   global_connect
   set violations 0
   if {[file exists $build_dir/eco2_drc.rpt]} {
