@@ -139,7 +139,7 @@ $(TOP)/eco.odb: $(TOP)/eco.hash
 
 # A second round for markers that the ECO's routing left, and for slew
 # and load on the ECO's extraction
-TOP_ECO2_INPUTS := $(TOP)/eco.odb flow/top/eco2.tcl flow/top/markers.tcl $(TOP_COMMON) $(TOP_SDC)
+TOP_ECO2_INPUTS := $(TOP)/eco.odb flow/top/eco2.tcl flow/top/markers.tcl flow/top/eco_rules.tcl $(TOP_COMMON) $(TOP_SDC)
 
 $(TOP)/eco2.hash: $(TOP_ECO2_INPUTS) FORCE
 	$(call content_stamp,$(TOP_ECO2_INPUTS),$(TOP_TILE_DIGEST))

@@ -16,8 +16,9 @@
 # tree that the ECO's repeater rule had changed (eight BUFx24 loads) read
 # 320.7 ps at FF at sign-off against the 320 ps limit, and 313.6 ps at
 # SS (runs/rounding_pin_limits.rst, section 8). Here repair_design keeps
-# 5% of every limit in hand on the extracted parasitics; new and resized
-# cells are legalized alone and their nets routed again.
+# 5% of every limit in hand on the extracted parasitics, a net that it
+# leaves over that is split at its far loads, and new and resized cells
+# are legalized alone and their nets routed again.
 #
 # Timing is not repaired here: the final stage extracts and reports it.
 # With no marker and nothing to repair the database passes through
@@ -27,6 +28,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] markers.tcl]
+source [file join [file dirname [info script]] eco_rules.tcl]
 
 read_db $build_dir/eco.odb
 file delete -force $build_dir/eco2_drc.rpt
@@ -61,9 +63,11 @@ if {$eco_violations > $mend_limit} {
   }
 }
 
-# Slew and load on the extraction. The placement estimate is set first so
-# that repair estimates the nets that it makes and changes, and the
-# extraction then replaces it on every other net.
+# Slew and load on the extraction, with 5% in hand: the slew limit is
+# tightened to 304 ps (the SDC is in ps) against the cells' 320 ps, and
+# repair keeps 5% of every load limit. The placement estimate is set
+# first so that repair estimates the nets that it makes and changes, and
+# the extraction then replaces it on every other net.
 estimate_parasitics -placement
 read_spef $spef
 set electrical_before [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
@@ -71,8 +75,64 @@ array set master_before {}
 foreach inst [$block getInsts] {
   set master_before([$inst getName]) [[$inst getMaster] getName]
 }
+set_max_transition 304 [current_design]
 global_route -start_incremental
-repair_design -slew_margin 5 -cap_margin 5
+repair_design -cap_margin 5
+
+# What repair leaves over 304 ps. On the route of commit 3577f77 it left
+# the scan-enable net of the header, a BUFx24 whose loads lie 100 um to
+# its west and 150 um to its east; the driver has no larger size, and
+# repair put no buffer on it. The loads nearer to such a pin than to its
+# driver get a buffer of the driver's own kind at their centre.
+report_check_types -max_slew -violators -no_line_splits > $build_dir/eco2_slew.rpt
+set slow_pins {}
+foreach line [split [exec cat $build_dir/eco2_slew.rpt] "\n"] {
+  if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+    dict set slow_pins $pin_name 1
+  } elseif {[string match *VIOLATED* $line]} {
+    error "eco2: unparsed line in eco2_slew.rpt: $line"
+  }
+}
+set split_count 0
+foreach pin_name [dict keys $slow_pins] {
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} {
+    puts "eco2: slow pin $pin_name is a port; not split"
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  set driver [eco_driver $net]
+  if {$driver eq "" || [string match *dbBTerm* $driver]
+      || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    puts "eco2: slow pin $pin_name is not driven by a buffer; not split"
+    continue
+  }
+  set near [eco_pin_point $iterm]
+  set from [eco_pin_point $driver]
+  set loads {}
+  set x 0
+  set y 0
+  foreach load [$net getITerms] {
+    if {$load eq $driver || ![$load isInputSignal]} continue
+    set point [eco_pin_point $load]
+    if {[eco_distance $point $near] < [eco_distance $point $from]} {
+      lappend loads [eco_sta_pin $load]
+      set x [expr {$x + [lindex $point 0]}]
+      set y [expr {$y + [lindex $point 1]}]
+    }
+  }
+  set cell [[[$driver getInst] getMaster] getName]
+  set name [format "eco2_split_%d_" $split_count]
+  incr split_count
+  set cx [eco_um [expr {round($x / double([llength $loads]))}]]
+  set cy [eco_um [expr {round($y / double([llength $loads]))}]]
+  puts [format "eco2: slow pin %s on %s; %s (%s) at (%.1f, %.1f) um takes its %d far loads" \
+    $pin_name [$net getName] $name $cell $cx $cy [llength $loads]]
+  insert_buffer -buffer_cell [lindex [get_lib_cells */$cell] 0] -net [get_nets [$net getName]] \
+    -load_pins $loads -location [list $cx $cy] -buffer_name $name -net_name ${name}net
+}
+
 set repaired {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -80,7 +140,8 @@ foreach inst [$block getInsts] {
     dict set repaired $name $inst
   }
 }
-puts "eco2: $electrical_before slew and load violations on $spef, [dict size $repaired] cells added or resized by repair with 5% in hand"
+puts "eco2: $electrical_before slew and load violations on $spef, [dict size $slow_pins] pins over 304 ps after repair,\
+  [dict size $repaired] cells added or resized"
 
 # Pins that an earlier session of this stage could not reach
 set unreachable {}
