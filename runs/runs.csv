@@ -156,3 +156,5 @@ icp_top,final,11.0,0.0,-2.2,,0,8763.8,fd708e9,268
 icp_top,eco,9.2,0.0,4.9,,0,8763.5,3577f77,4812
 icp_top,eco2,,,,,0,8763.5,3577f77,37
 icp_top,final,9.2,0.0,4.9,,0,8763.5,3577f77,309
+icp_top,eco2,,,,,0,8764.4,e13f9a2,2171
+icp_top,final,9.0,0.0,4.9,,0,8764.4,e13f9a2,317
