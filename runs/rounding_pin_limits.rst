@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. release_1.1.rst : solver rounding mend, block pin limits, the run of record
+.. rounding_pin_limits.rst : solver rounding mend, block pin limits, their runs
 .. ===========================================================================
 
 ===========
@@ -232,3 +232,171 @@ read -14.8 to -3.3 ps at SS.
   about 20 minutes each, and the run was stopped for time after
   iteration 0 (239 violations). Neither scratch layout is in the
   repository.
+
+7 The ECO's clock rules mended (commit 3577f77)
+===============================================
+
+The run of sections 3 to 5 was read again on its routed database
+(route.odb and route.spef of the clean checkout of fd708e9), in scratch
+sessions that loaded one corner each.
+
+Why the ECO moved 15 accumulator registers: its trace of port registers
+walks from each port through buffers and inverters on nets of at most 16
+loads, and counted any register pin that it reached but CLK. The leaves
+of the scan-enable tree have 16 loads or fewer, so the registers on one
+of them (net28601, reached at SE) counted as port registers of an input.
+The trace held 117 registers of clk; sign-off's clocks check counts 58,
+and holds scan_en constant in both modes. From an input the trace now
+counts a register only at its data pin D: 52 registers of clk, the
+latest 46.0 ps after their mean (u_result_merge/entry_q[986]_reg, which
+sign-off puts 32.1 ps late), so the lift rule, whose limit is 70 ps,
+moves none.
+
+The clock balance: with the route's extraction loaded at the slow corner
+alone, the west tiles' pins plus the slow view's clock tree path stood
+38.8 and 40.5 ps ahead of the top's clk register mean, the east ones 31.9
+and 31.4 ps; at the fast corner alone 0.4 and 2.2 ps ahead and 17.8 and
+18.4 ps behind. make check-clocks had read -35.3, -37.3, -27.6 and -27.0
+ps at SS and -11.6, -13.5, +6.1 and +6.7 ps at FF on the final layout.
+The slow corner thus agrees within 4 ps once the 5% late derate is taken
+out; the fast one is 12 ps off, and the ECO session, which loads both
+corners, reads only the latest and the earliest arrivals, so the fast
+corner is not judged there. A new rule of the ECO
+(eco_balance_tile_pairs) judges each pair at the slow corner and aims at
+12 ps ahead, since the tiles come out 24 to 34 ps later against the core
+at FF than at SS. The west pair's buffer is driven by the tree stage's
+two BUFx4 delay stages beside it, so a third goes on that short net; the
+east pair's buffer is driven by the long repeater net, where a stage
+would drop the net's extracted wire from the judgement, so that pair is
+only reported. A first version also judged the fast corner by the
+earliest arrivals; it read the west pair 20.1 ps behind there and kept
+no stage, against the 11.6 to 13.5 ps ahead that the check reads, and
+was stopped in its first session.
+
+8 The run from the route (commits 3577f77 and e13f9a2)
+======================================================
+
+The stages up to detailed routing have the same inputs at 3577f77 as at
+fd708e9, so make kept the clean-checkout build of fd708e9 (copied into
+the working build folder) and started at the ECO. Thread counts are the
+ones that the scripts pin.
+
+.. code-block:: text
+
+   stage                       s      min
+   ECO, two sessions       4,812     80.2   3577f77
+   eco2 (passed through)      37      0.6   3577f77
+   final database            309      5.2   3577f77
+   eco2, split               2,171     36.2   e13f9a2
+   final database            317      5.3   e13f9a2
+
+The ECO's first session stopped on the same two SE pins as in section 3
+(u_solver/s[24]_reg and sending_reg, DRT-1231); the second mirrored them
+and routed 1,008 nets to zero violations after iteration 7 (11,383, 1,240,
+829, 84, 18, 15, 15, 0). Its rules:
+
+.. code-block:: text
+
+   eco: routed and extracted, setup -16.8 ps, TNS -57.1 ps, hold 2.5 ps
+   eco: tiles u_tile_ne,u_tile_se behind tile_clock_east: 30.1 ps ahead of the registers at the slow corner, aim 12.0
+   eco: tile_clock_east is not driven by a delay stage beside it; its tiles are not moved
+   eco: tiles u_tile_nw,u_tile_sw behind tile_clock_west: 37.8 ps ahead of the registers at the slow corner, aim 12.0
+   eco: delay stage tile_clock_west_eco_delay_029173 behind tile_clock_west: 15.1 ps ahead
+   eco: 1 delay stages ahead of tile pairs, 0 port registers clocked one level up, 1 clock buffers moved or sized,
+     7 port buffers made BUFx12f, 15 repeaters on long wires
+   eco: setup 9.2 ps, TNS 0.0 ps, hold 4.9 ps, 1008 nets routed again, 0 violations
+
+A sign-off run of that layout (signoff run signoff/icp_top.toml -j 8
+--record, whose figures were not kept) passed slack, clocks (clock slew
+44.5 ps at TT, port skew 32.1 ps), DRC, LVS, bench, gate-level
+simulation and mutants, and failed electrical on one pin:
+
+.. code-block:: text
+
+   fail slew/func/FF: 1 pins over; worst gain24938/A 0.3207 ns (at most 0.32)
+   pass slew/func/SS: 0 pins over; worst gain24938/A 0.3136 ns (at most 0.32)
+
+gain24938 is one of eight BUFx24 loads of net24940 in the scan-enable
+tree, behind a BUFx24 at x = 135.6 um with loads from x = 32 to 285 um.
+The ECO's long-wire rule had changed that net, and the ECO judged it on
+the placement estimate. The second round (eco2) now repairs slew and
+load on the ECO's own extraction with 5% in hand (commits 251bee7 and
+e13f9a2). repair_design found that pin and changed nothing: the driver
+has no larger size and repair put no buffer on the net. eco2 therefore
+splits a net that repair leaves over 304 ps at its far loads:
+
+.. code-block:: text
+
+   max slew (eco2_slew.rpt, 304 ps, the ECO's extraction)
+   gain24938/A                           304.00  313.56   -9.56 (VIOLATED)
+   gain24941/A                           304.00  307.40   -3.40 (VIOLATED)
+   eco2: slow pin gain24938/A on net24940; eco2_split_0_ (BUFx24_ASAP7_75t_L) at (52.6, 114.1) um takes its 3 far loads
+   eco2: slow pin gain24941/A on eco2_split_0_net29524; eco2_split_1_ (BUFx24_ASAP7_75t_L) at (51.6, 105.2) um takes its 1 far loads
+   eco2: 3 nets routed again, 0 violations   (109, 29, 26, 3, 1, 1, 0 by iteration)
+
+The list of slow pins is read once, before the splits, so the second
+split took gain24941, which the first had already moved behind
+eco2_split_0_: one BUFx24 more than needed on a scan-enable leaf.
+
+9 Verdicts of the layout of e13f9a2
+===================================
+
+The top's sign-off run was made once more with the pending rows of the
+misses of section 4 taken out (commit 6e847bc), since a row under
+which nothing fails is itself a failure. The tile's run is the one made
+on the same build at commit 3577f77; the tile's layout and every file
+that its run reads are those of fd708e9.
+
+.. code-block:: text
+
+   signoff run signoff/icp_tile.toml -j 8                     (3577f77, 2,387 s)
+   SIGNOFF PASS icp_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff run signoff/icp_top.toml -j 8 --record             (6e847bc)
+   SIGNOFF PASS icp_top: 30 passed; not applicable: frozen, antenna, faults, record
+     (record: 15 figures written to runs/signoff.csv, not compared)
+   figures: synth_cells=49716 cell_area_um2=8651 wire_length_um=6.2592e+05 power_mw=290.01
+     setup_slack_ns=0.008963 hold_slack_ns=0.005275
+   clocks: clock slew 44.5 ps at TT (at most 60), port skew 32.2 ps (at most 55.55)
+   electrical: 13 of 13; worst slew u_bcast_west/bcast_out[10]_reg/SE 283 ps at SS (at most 320)
+   ir: VDD 1.57%, VSS 1.49% (at most 2%; estimates)
+   the run took 3,300 s or so (08:52 to 09:48 UTC)
+
+The project's own checks on the same build (make run-steps, the lanes of
+make signoff's second and third phases):
+
+.. code-block:: text
+
+   check-rules-icp_tile, check-bus-latency, check-xprop-elaborated: PASS (3577f77)
+   check-rules-icp_top, check-scan-shift, check-flat-timing, check-clocks,
+   check-slvt, check-port-budgets, bus-report: PASS (e13f9a2)
+   mode   corner check     WNS ps
+   func   slow   setup        1.3      (inside the tiles)
+   func   slow   hold         3.1
+   func   fast   hold         5.3
+   slow   u_tile_nw reg   mean - top clk mean   -10.5 ps   (u_tile_sw -12.5, ne -26.5, se -25.9), bound 33 ps
+   fast   u_tile_nw reg   mean - top clk mean    +3.1 ps   (u_tile_sw +1.3, ne +7.1, se +7.7)
+
+`make ci` from a fresh clone of e13f9a2 (.ci/run, no HOME) passed 12 of
+12 steps.
+
+10 The electrical check on a slow tile pin
+==========================================
+
+``flow/top/slow_tile_pin.tcl`` was run on the ECO's database of 3577f77
+(before eco2's split) with SLOW_PIN_DRT_ITER = 0. It chose wire29215, the
+BUFx6f before u_tile_se/res_credit, made it a BUFx2 and moved it 286.3 um
+west of the pin. Three attempts were stopped by a watchdog to keep the
+sign-off runs beside them in memory; the fourth wrote its database at
+09:55 UTC. Sign-off's electrical check was not run on it before this
+record was written, so the check is still not seen failing on a layout
+with a slow tile pin.
+
+11 What was not run
+===================
+
+- No single ``make signoff`` from a clean checkout of the release commit
+  (section 8 says how the build was made).
+- ``make handoff`` was not run on this build, so icp_top's views with
+  pin limits were not built or read back.
+- The tile's sign-off run is that of 3577f77; it was not repeated at the
+  release commit, whose tile inputs are the same.

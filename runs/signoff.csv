@@ -15,16 +15,16 @@ icp_tile,timed_endpoints,14048
 icp_tile,wire_length_um,207300
 icp_top,bench_cycles_per_correspondence,11.043
 icp_top,bench_solve_cycles,3450
-icp_top,cell_area_um2,8705.22
+icp_top,cell_area_um2,8651.01
 icp_top,core_area_um2,89166.1
 icp_top,die_area_um2,89862.3
 icp_top,excepted_endpoints,22
 icp_top,exceptions,6
-icp_top,hold_slack_ns,0.004417
+icp_top,hold_slack_ns,0.005275
 icp_top,max_delays_ns,1.111
 icp_top,period_ns,1.111
-icp_top,power_mw,290.279
-icp_top,setup_slack_ns,0.011445
-icp_top,synth_cells,49793
+icp_top,power_mw,290.013
+icp_top,setup_slack_ns,0.008963
+icp_top,synth_cells,49716
 icp_top,timed_endpoints,37321
-icp_top,wire_length_um,640553
+icp_top,wire_length_um,625916

@@ -8,15 +8,12 @@ rigid update is solved by Horn's quaternion method with Jacobi rotations in
 32-bit fixed point. The block is built in ASAP7 for 900 MHz at the slow
 corner, as a top level `icp_top` with four instances of the tile `icp_tile`.
 
-![icp_top on the 2.18:1 outline, routed with no violation: the build of commit fd708e9 (make top-layout-picture on the run of runs/rounding_pin_limits.rst), which is not signed off](runs/icp_top_final.png)
+![icp_top on the 2.18:1 outline, routed with no violation: the build of commit e13f9a2, release 1.1 (make top-layout-picture; runs/rounding_pin_limits.rst, sections 7 to 9)](runs/icp_top_final.png)
 
 ## Release and status
 
-Release 1.0 is commit 3dc4e27 (tag `release-1.0`, records in
-runs/release_1.0.rst). From a clean checkout, `make signoff` gave
-SIGNOFF PASS for `icp_tile` (28 checks) and `icp_top` (30 checks), with
-the project's ten own checks passing. It remains the last signed-off
-design, but it carries two faults that HEAD mends:
+Release 1.1 is commit RELEASE_COMMIT (records in runs/rounding_pin_limits.rst).
+It mends two faults of release 1.0 (commit 3dc4e27, runs/release_1.0.rst):
 
 - The solver rounded Horn's matrix with a fixed 2^29 instead of
   2^(s_N - 1) (Function specification, section 7.4). A zero covariance,
@@ -24,39 +21,38 @@ design, but it carries two faults that HEAD mends:
   pose that is not a rotation, and small covariances turned the pose.
 - The tile's Liberty views carried no pin limits, so neither the top's
   repair nor its electrical check judged the slew into the tile pins or
-  the load on them, and icp_top's own views had the same gap. The
-  electrical limits were therefore not signed off at the tile pins.
+  the load on them, and icp_top's own views had the same gap. Every view
+  now carries max_transition on its read inputs and max_capacitance on
+  its outputs.
 
-HEAD is not signed off. Its layout, commit fd708e9 built from a clean
-checkout by `make signoff` (runs/rounding_pin_limits.rst), gave:
+The layout of release 1.1 is the build of commit e13f9a2. Its sign-off:
 
-- `icp_tile`: SIGNOFF PASS, 28 checks, the same layout as release 1.0.
-- `icp_top`: slack fails by 0.8 ps of hold at FF on one endpoint
-  (u_accumulate/residual_q[30]_reg to residual[30]_reg, between two
-  gated branches of the accumulator's clock), in func and shift. The
-  electrical check, which now reads the tile pins' limits, passes.
-- `icp_top`: clocks fails on clock slew, 71.0 ps at TT against 60 ps on
-  13 of the accumulator's register clock pins, and record on the wire
-  length (2.3% from release 1.0's). SIGNOFF FAIL, 27 checks passed.
-- Own checks: flat timing fails on the same hold path (-0.8 ps at FF),
-  and the clock balance fails at SS, the west tiles' registers 35.3 and
-  37.3 ps ahead of the top's against 33 ps. The other eight pass.
+- `icp_tile`: SIGNOFF PASS, 29 checks (run at 3577f77; the tile's
+  layout and the files that its run reads are those of fd708e9).
+- `icp_top`: SIGNOFF PASS, 30 checks (run at 6e847bc with --record, which
+  renewed runs/signoff.csv): setup +9.0 ps at SS, hold +5.3 ps at FF,
+  clock slew 44.5 ps at TT, worst slew 283 ps against 320, IR drop 1.57%
+  (estimate).
+- Own checks: all ten pass. Flat timing of both levels: setup +1.3 ps
+  at SS (inside the tiles), hold +3.1 ps at SS and +5.3 ps at FF; the
+  tiles' registers -26.5 to -10.5 ps (SS) and +1.3 to +7.7 ps (FF) from
+  the top's clk mean, bound 33 ps.
+- `make ci` from a fresh clone of e13f9a2 with an empty HOME: 12 of 12
+  steps passed.
 
-Each miss stands in signoff/pending with its cause. The hold miss and
-the clock slew come from one move of the ECO's clock rule, which hung 15
-late port registers of the accumulator on a branch net of its hold
-clock after hold repair had estimated it. The balance needs a clock tree
-stage that allows for the shift between its estimate and the extraction
-(runs/rounding_pin_limits.rst, section 5).
-Commits after fd708e9 add a bench step (a translation that saturates in
-the divider), the corrected documents and the records. None of them
-changes a file that the layout or its sign-off reads other than the
-bench's case data.
+How it was built, plainly: not by one `make signoff` from a clean
+checkout of the release commit. The top's stages up to detailed routing
+come from a clean checkout of fd708e9, whose inputs are the same at
+e13f9a2 (make's content stamps kept them); the ECO, eco2 and final
+stages were run at 3577f77 and e13f9a2, and the sign-off runs and own
+checks by their make steps (runs/rounding_pin_limits.rst, sections 8
+and 9). The three commits after fd708e9 that reach the layout change
+only the ECO's rules, eco2 and the make recipe of eco2.
 
-`make ci` from a fresh clone of commit 7dac40e with an empty HOME passed
-10 of its 12 steps before this status was written; the two mutant steps
-were still running (the top's passed in a run of its own at 6b659d8,
-and the tile's design and bench are those of release 1.0).
+Commits after the release add the run records, the README and
+`flow/top/slow_tile_pin.tcl`, a scratch script that builds a layout with
+one slow tile pin on purpose; it runs by hand (at commit 5c7bb5c and
+later), outside `make signoff` and CI.
 
 Still listed as a miss at both releases (signoff/pending): `xprop`. The
 four-state reset simulation runs on the RTL as elaborated by Yosys
@@ -77,26 +73,37 @@ Known weaknesses, which no check that the project runs judges:
 - Thin margins: the tile's setup slack is +1.3 ps at SS, and the top's
   worst slew pin lies close to the limit.
 - The ECO's detailed routing stops with DRT-1231 on pins that the ECO
-  did not touch (two scan enable pins in the solver on the run of
-  fd708e9). The stage now retries in a new session that mirrors those
-  cells, which routed clean there. The second round (eco2) has no such
-  retry.
+  did not touch (the same two scan enable pins in the solver on the runs
+  of fd708e9 and 3577f77). The ECO and eco2 retry in a new session that
+  mirrors those cells; the ECO's retry routed clean both times, and
+  eco2's has not yet been needed.
 - Runs do not always repeat file for file: from the same inputs and
   thread counts, the top's placement once differed in one cell's
   orientation.
 - The ECO's port registers are found by its own trace from the ports
-  through buffers, a wider set than sign-off's, and its limit (70 ps
-  after their mean) was set from the one run that it was read on. Its
-  clock rule moves those registers after hold repair has estimated the
-  branch that they join, which is where the top's hold miss lies.
+  through buffers (52 registers of clk against sign-off's 58), and its
+  limit (70 ps after their mean) was set from the one run that it was
+  read on. A register that its clock rule moves joins a branch that hold
+  repair then judges on an estimate; on the build of fd708e9 that gave
+  the top's hold and clock slew misses, and on the release build the
+  rule moved none.
+- The ECO's tile balance rule judges the slow corner only, with an aim
+  (12 ps ahead) taken from the one run of fd708e9, and can move only the
+  west pair, whose buffer sits behind delay stages; the east pair stands
+  26 ps ahead at SS against the 33 ps bound.
+- eco2 reads its list of slow pins once, before it splits nets, so on
+  the release build its second split put a BUFx24 in front of one load
+  that the first split had already moved.
 - The tile pins' limits are judged by the top's electrical check, but
   that check has not yet been seen to fail on a layout with a slow tile
-  pin (runs/rounding_pin_limits.rst, section 6).
-- Signals that the sign-off modes hold constant (`scan_mode`, and
-  `scan_en` in func) are not judged for slew. At the top's placement,
-  `scan_mode` reached the east tiles at about 780 ps by the placement
-  estimate; the ECO's long-wire rule put two repeaters on that net, and
-  no run read its final slew.
+  pin: the scratch layout's detailed routing (about 20 minutes and 24 GB
+  on the whole top) was stopped three times so as not to starve the
+  sign-off runs beside it (runs/rounding_pin_limits.rst, section 10).
+- Sign-off's electrical check judged the scan-enable tree in both modes
+  (its worst pin before eco2's split was on that tree). Whether it
+  judges `scan_mode`, which reached the east tiles at about 780 ps by
+  the placement estimate before the ECO put two repeaters on it, was not
+  read.
 - The top timing of record uses the tile's Liberty model; flat timing
   of both levels with their SPEF stands beside it.
 
@@ -104,8 +111,8 @@ Known weaknesses, which no check that the project runs judges:
 
 Every figure below comes from the release run of commit 3dc4e27
 (runs/release_1.0.rst) unless its source says otherwise. Rows that name
-fd708e9 come from the run of runs/rounding_pin_limits.rst, which is not
-signed off. Power, IR drop
+release 1.1 come from the build of e13f9a2 (runs/rounding_pin_limits.rst,
+sections 8 and 9). Power, IR drop
 and the SRAM timing rest on the abstract SRAM models and the estimated
 SRAM power, so they are estimates.
 
@@ -113,7 +120,7 @@ SRAM power, so they are estimates.
 |---|---|---|---|
 | Core clock | 900 MHz at SS with 5% OCV | tile +1.3 ps setup, +7.7 ps hold; top +11.4 ps setup, +4.4 ps hold (sign-off, routed, extracted, SS to FF, func and shift) | tile and top sign-off, release run |
 | | | flat timing of both levels with their SPEF: +1.3 ps setup at SS (inside the tiles), hold +13.7 ps at SS and +4.4 ps at FF in both modes | make check-flat-timing, release run |
-| | | fd708e9: tile as release 1.0; top hold -0.8 ps at FF on one endpoint (fails), flat timing the same; the top's electrical check passes with the tile pins' limits | top sign-off and make check-flat-timing, fd708e9 |
+| | | release 1.1 (build of e13f9a2): tile as release 1.0; top +9.0 ps setup at SS, +5.3 ps hold at FF; flat timing +1.3 ps setup at SS, hold +3.1 ps at SS and +5.3 ps at FF | top sign-off and make check-flat-timing, e13f9a2 |
 | Throughput | at most 16 cycles per correspondence with three walkers a tile (12 with four) | 11.04 (bench workload, a street scene, 2,048 x 2,048, visit limit 32); 12.61 on a sphere shell with every query at 32 visits (RTL simulation); at most 15.6 for every input (derived) | sign-off bench, release run; Function specification, section 8 |
 | Solve | at most 4,000 cycles | 3,450 cycles | sign-off bench, release run |
 | Tile size | about 25,000 cells | 23,840 cells at synthesis (3 walkers), 27,448 placed | tile sign-off, release run |
@@ -126,7 +133,7 @@ SRAM power, so they are estimates.
 | Power | (reported) | tile 61.7 mW, top 290.3 mW with four tiles, on the bench workload at TT (estimates) | sign-off power, release run |
 | SLVT share | at most 25% of cells | tile 0.6%, top 4.9% of cells (final netlists) | make check-slvt, release run |
 | Clock balance | clk_lite within 30 ps of clk | clk_lite's registers 16.5 ps (SS) and 24.5 ps (FF) before clk's mean; the tiles' registers -14.8 to -3.3 ps (SS) and +8.1 to +28.4 ps (FF) from it, bound 33 ps; sign-off's clocks check passes (port skew 38.6 ps against 55.55 ps, clock slew 52.1 ps at TT against 60 ps) | make check-clocks and top sign-off, release run |
-| | | fd708e9: the tiles' registers -37.3 to -27.0 ps (SS) and -13.5 to +6.7 ps (FF) from the top's clk mean, bound 33 ps (fails at SS for the west tiles) | make check-clocks, fd708e9 |
+| | | release 1.1 (build of e13f9a2): the tiles' registers -26.5 to -10.5 ps (SS) and +1.3 to +7.7 ps (FF) from the top's clk mean, clk_lite +3.1 ps (SS) and -13.6 ps (FF); sign-off's clock slew 44.5 ps at TT, port skew 32.1 ps | make check-clocks and top sign-off, e13f9a2 |
 | Bus latencies | broadcast 3, result 3, map write 5 | 2, 2 and 4 on every bit (RTL) | make check-bus-latency, release run |
 | DRC and LVS | clean | routing, DRC and LVS pass at both levels | tile and top sign-off, release run |
 | Coverage | 90% of lines and branches | tile 99.2% and 97.8%; top 99.6% and 98.8% | sign-off coverage, release run |
@@ -134,14 +141,15 @@ SRAM power, so they are estimates.
 
 ## Status
 
-Release 1.0 (commit 3dc4e27) is the signed-off design, and HEAD is not
-(see above). The path to release 1.0 is in the run records: the tile's
+Release 1.1 is the signed-off design (see above); release 1.0
+(commit 3dc4e27) carries the two faults that it mends. The path to release 1.0 is in the run records: the tile's
 in runs/tile_*.rst, the top's closure on the 2.18:1 outline in
 runs/top_closure.rst, and the release run in runs/release_1.0.rst. The
-run of HEAD's layout, with the solver's rounding mended and the pin
-limits in the views, is runs/rounding_pin_limits.rst. The table of runs
-is runs/runs.csv and the sign-off figures of record are
-runs/signoff.csv (release 1.0's).
+runs of release 1.1, with the solver's rounding mended and the pin
+limits in the views, are in runs/rounding_pin_limits.rst. The table of
+runs is runs/runs.csv and the sign-off figures of record are
+runs/signoff.csv (the top's from release 1.1's run, the tile's from
+release 1.0's, whose layout it keeps).
 
 The tile clock trunk's repeaters (commit 2233c2f, on a branch that did
 not survive) are not in HEAD; runs/top_closure.rst, section 30, holds
