@@ -12,7 +12,7 @@ corner, as a top level `icp_top` with four instances of the tile `icp_tile`.
 
 ## Release and status
 
-Release 1.1 is commit RELEASE_COMMIT (records in runs/rounding_pin_limits.rst).
+Release 1.1 is commit e1eb233 (records in runs/rounding_pin_limits.rst).
 It mends two faults of release 1.0 (commit 3dc4e27, runs/release_1.0.rst):
 
 - The solver rounded Horn's matrix with a fixed 2^29 instead of
