@@ -23,10 +23,19 @@ PYTHON   ?= python3
 # ---------------------------------------------------------------------------
 
 # $(call content_stamp,FILES,EXTRA): digest of FILES and the text EXTRA,
-# written to the target only when it differs
+# written to the target only when it differs. A SPEF's *DATE line is the
+# time of its extraction, not content: it is left out of the digest, so
+# that parasitics extracted again from the same database, as after a fresh
+# checkout whose scripts are newer than the build, start no stage again.
 define content_stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@{ for f in $(1); do \
+	     case $$f in \
+	       *.spef) test -r $$f || { echo "stamp: no $$f" >&2; exit 1; }; \
+	               printf '%s  %s\n' "$$(sed '/^\*DATE /d' $$f | sha256sum | cut -d' ' -f1)" "$$f" ;; \
+	       *) sha256sum $$f ;; \
+	     esac || exit 1; \
+	   done; echo '$(2)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
 endef
 
