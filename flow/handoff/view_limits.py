@@ -8,6 +8,9 @@
 # load on its outputs. Each input gets the tightest max_transition of the
 # cell pins that it drives inside the block. Each output gets its driver's
 # max_capacitance less the wire and pin load already on the net inside.
+# An output driven by a tie cell is a constant: it has no timing arc, and
+# the library gives the tie cell no max_capacitance, so it gets no limit
+# and is listed by name.
 
 import argparse
 import gzip
@@ -80,6 +83,8 @@ def read_cells(paths):
                 entry["max_transition"] = float(value) * time
             elif name in ("max_capacitance", "capacitance"):
                 entry[name] = float(value) * load
+            elif name == "function":
+                entry[name] = value.strip()
     return pins
 
 
@@ -142,6 +147,7 @@ def read_ports(path):
 
 def port_limits(ports, pins, wire_loads):
     limits = {}
+    constants = {}
     for name, port in sorted(ports.items()):
         if port["direction"] == "input":
             transitions = [cell_pin(pins, master, terminal).get("max_transition")
@@ -158,6 +164,10 @@ def port_limits(ports, pins, wire_loads):
             if len(drivers) != 1:
                 raise LimitError(f"output {name}: {len(drivers)} drivers")
             driver = cell_pin(pins, *drivers[0])
+            # a tie cell: constant, no arc, and no limit in the library
+            if "max_capacitance" not in driver and driver.get("function") in ("0", "1"):
+                constants[name] = drivers[0][0]
+                continue
             if "max_capacitance" not in driver:
                 raise LimitError(f"output {name}: no max_capacitance on {drivers[0][0]}")
             inside = wire_loads[port["net"]]
@@ -169,7 +179,7 @@ def port_limits(ports, pins, wire_loads):
             limits[name] = ("max_capacitance", spare)
         else:
             raise LimitError(f"port {name}: direction {port['direction']}")
-    return limits
+    return limits, constants
 
 
 # ---------------------------------------------------------------------------
@@ -220,7 +230,7 @@ def main():
         ports = read_ports(args.ports)
         pins = read_cells(args.libs)
         outputs = [port["net"] for port in ports.values() if port["direction"] == "output"]
-        limits = port_limits(ports, pins, read_wire_loads(args.spef, outputs))
+        limits, constants = port_limits(ports, pins, read_wire_loads(args.spef, outputs))
         write_view(args.view, limits)
     except (LimitError, OSError, ValueError, KeyError) as error:
         print(f"view_limits: FAIL {error}")
@@ -229,8 +239,13 @@ def main():
         for name, (kind, value) in sorted(limits.items()):
             unit = "ps" if kind == "max_transition" else "fF"
             report.write(f"{name} {kind} {value:.2f} {unit}\n")
+        for name, master in sorted(constants.items()):
+            report.write(f"{name} constant {master} no limit\n")
     unread = sum(1 for port in ports.values() if port["direction"] == "input" and not port["pins"])
     print(f"view_limits: {unread} unread inputs without a limit")
+    if constants:
+        print(f"view_limits: {len(constants)} constant outputs without a limit (tie cells): "
+              + ", ".join(f"{name} ({master})" for name, master in sorted(constants.items())))
     for kind in ("max_transition", "max_capacitance"):
         values = [value for k, value in limits.values() if k == kind]
         if values:
