@@ -439,11 +439,20 @@ which the 20 ps clock skew of section 5 and the port budgets of section 7
 are the block's assumptions. The tile's views are handed over as well,
 for a flat run that reads each tile's netlist and SPEF under its instance.
 
-The views of release 1.0 are those that ``make handoff`` built from the
-release build of commit 3dc4e27 and read back at both levels (LEF,
-Liberty and timing read-back pass; runs/release_1.0.rst, section 7).
-That build is equal, file for file, to the build of the flow of commit
-434580f whose figures this document quotes.
+icp_top's Liberty views carry pin limits made as the tile's are (section
+9): a max_transition of 320 ps on each of the 130 inputs that the block
+reads, and on each output a max_capacitance of 89.1 to 91.9 fF, its
+driver's limit less the wire and pin load inside. Three kinds of pin
+carry no limit: the 20 inputs that the block leaves unread
+(``s_axis_tdata[63:48]``, ``s_axil_awaddr[1:0]``, ``s_axil_araddr[1:0]``),
+and ``s_axil_bresp[0]`` and ``s_axil_rresp[0]``, which a tie cell holds at
+0 and which have no timing arc.
+
+The views of release 1.1 are those that ``make handoff`` built from the
+build of commit e13f9a2 at commit d3e0891 and read back at both levels
+(LEF, Liberty and timing read-back pass, the read-back slack equal to
+sign-off's at every mode and corner; runs/rounding_pin_limits.rst,
+section 11).
 
 11 Host sequence
 ================

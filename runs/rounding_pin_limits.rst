@@ -385,18 +385,99 @@ make signoff's second and third phases):
 ``flow/top/slow_tile_pin.tcl`` was run on the ECO's database of 3577f77
 (before eco2's split) with SLOW_PIN_DRT_ITER = 0. It chose wire29215, the
 BUFx6f before u_tile_se/res_credit, made it a BUFx2 and moved it 286.3 um
-west of the pin. Three attempts were stopped by a watchdog to keep the
-sign-off runs beside them in memory; the fourth wrote its database at
-09:55 UTC. Sign-off's electrical check was not run on it before this
-record was written, so the check is still not seen failing on a layout
-with a slow tile pin.
+west of the pin; detailed routing stopped after iteration 0 with 235
+violations, which the electrical check does not read (it takes the nets'
+extracted wires). Three attempts were stopped by a watchdog to keep the
+sign-off runs beside them in memory; the fourth wrote its database.
 
-11 What was not run
+Sign-off's electrical check was then run on that database twice, each in
+a scratch project that held the release build with the top's final.odb
+replaced by it (``signoff run signoff/icp_top.toml --only electrical``,
+each with its own --out): once with the tile's views as built, and once
+with every max_transition and max_capacitance line taken out of the
+three tile views, as the views were before commit fd708e9.
+
+.. code-block:: text
+
+   views with pin limits                     FAIL  electrical   7 of 13 items passed, 201 s
+     fail slew/func/SS: 4 pins over; worst u_tile_se/res_credit 0.674 ns (at most 0.32),
+       wire29215/A 0.4213 ns (at most 0.32)
+     fail slew/func/TT: 1 pins over; worst u_tile_se/res_credit 0.6121 ns (at most 0.32)
+     fail slew/func/FF: 2 pins over; worst u_tile_se/res_credit 0.5818 ns (at most 0.32),
+       gain24938/A 0.3207 ns (at most 0.32)
+     (shift mode: the same pins)
+
+   views without pin limits                  FAIL  electrical
+     fail slew/func/SS: 3 pins over; worst wire29215/A 0.4213 ns (at most 0.32),
+       u_result_se/_093_/Y 0.3948 ns (at most 0.32)
+     fail slew/func/FF: 1 pins over; worst gain24938/A 0.3207 ns (at most 0.32)
+     (TT passes; shift mode: the same pins)
+
+With the limits, the check names the tile pin at 674 ps against 320 at
+every corner. Without them it does not judge the tile pin at all, and
+fails only on pins of the top's own cells: the moved buffer's input
+(421 ps) and the output of u_result_se/_093_, the INVx1 that drives it
+(395 ps), whose net now runs the 286 um west to the buffer, and
+gain24938/A, which is over at FF on the ECO's database before
+eco2 split its net (section 8). On the layout of record (e13f9a2) the
+same check passed with the limits in the views: 13 of 13 items, worst
+slew 283 ps (section 9).
+
+11 Hand-off views of release 1.1
+================================
+
+``make handoff`` was run on the build of e13f9a2 in the development
+checkout. The first attempt stopped at icp_top's SS view:
+
+.. code-block:: text
+
+   view_limits: FAIL output s_axil_bresp[0]: no max_capacitance on TIELOx1_ASAP7_75t_L
+   Error: views.tcl, 54 views: no pin limits for the slow view
+
+``s_axil_bresp[0]`` and ``s_axil_rresp[0]`` are held at 0 by tie cells,
+which have no timing arc and no max_capacitance in the library. The
+views had never been built with limits at the top before. view_limits.py
+now lists such outputs by name as constants without a limit (commit
+d3e0891); a port table with the tie cell replaced by a cell that has a
+function of its input and no max_capacitance still fails
+(``view_limits: FAIL output s_axil_bresp[0]: no max_capacitance on
+FAKEDRV``), and the tile's three views come out byte for byte as before.
+
+That attempt had also started the ECO again on the unchanged layout: in
+the fresh checkout the scripts were newer than the kept build, so make
+extracted route.spef again, and the new ``*DATE`` line alone changed the
+ECO's content stamp. The ECO was stopped within three minutes, before it
+wrote a database; its recipe had already removed the kept build's ECO
+session logs and no-access list of section 8. The stamps now leave a
+SPEF's ``*DATE`` line out of the digest (commit 693a65f). The kept
+build's ECO stamp was written again in the new form; its route.spef
+equals the one of the clean checkout of fd708e9 but for that line.
+
+The second attempt, with the view_limits.py of commit d3e0891, ended at
+15:59 UTC with exit status 0, the tile's views built again first:
+
+.. code-block:: text
+
+   view_limits: 20 unread inputs without a limit                     (icp_top, each corner)
+   view_limits: 2 constant outputs without a limit (tie cells): s_axil_bresp[0] (TIELOx1_ASAP7_75t_L),
+     s_axil_rresp[0] (TIELOx1_ASAP7_75t_L)
+   view_limits: max_transition on 130 pins, 320.00 to 320.00
+   view_limits: max_capacitance on 61 pins, 89.09 to 91.93
+
+   LEF PASS: icp_tile          LEF PASS: icp_top
+   LIBERTY PASS: icp_tile      LIBERTY PASS: icp_top
+   TIMING PASS: icp_tile       TIMING PASS: icp_top
+
+   timing: mode   corner   check      sta ps  sign-off ps  diff ps   (icp_top)
+   timing: func   slow     setup       8.963        8.963   -0.000 ok
+   timing: func   fast     hold        5.275        5.275   +0.000 ok
+   timing: shift  slow     setup     502.172      502.172   +0.000 ok
+   timing: shift  fast     hold        5.275        5.275   +0.000 ok
+   (12 of 12 rows ok at each level; the tile's func slow setup 1.308 ps
+   and fast hold 7.671 ps on both sides)
+
+12 What was not run
 ===================
 
-- No single ``make signoff`` from a clean checkout of the release commit
-  (section 8 says how the build was made).
-- ``make handoff`` was not run on this build, so icp_top's views with
-  pin limits were not built or read back.
 - The tile's sign-off run is that of 3577f77; it was not repeated at the
   release commit, whose tile inputs are the same.

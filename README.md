@@ -23,7 +23,11 @@ It mends two faults of release 1.0 (commit 3dc4e27, runs/release_1.0.rst):
   repair nor its electrical check judged the slew into the tile pins or
   the load on them, and icp_top's own views had the same gap. Every view
   now carries max_transition on its read inputs and max_capacitance on
-  its outputs.
+  its outputs (icp_top's two outputs that a tie cell holds at 0 aside).
+  The top's electrical check was seen failing on a scratch layout with
+  one slow tile input (674 ps at u_tile_se/res_credit against 320 ps),
+  and not judging that pin with the limits taken out of the tile's
+  views (runs/rounding_pin_limits.rst, section 10).
 
 The layout of release 1.1 is the build of commit e13f9a2. Its sign-off:
 
@@ -39,6 +43,9 @@ The layout of release 1.1 is the build of commit e13f9a2. Its sign-off:
   the top's clk mean, bound 33 ps.
 - `make ci` from a fresh clone of e13f9a2 with an empty HOME: 12 of 12
   steps passed.
+- `make handoff` on this build: the views of both levels built, icp_top's
+  with pin limits, and read back (LEF, Liberty and timing pass;
+  runs/rounding_pin_limits.rst, section 11).
 
 How it was built, plainly: not by one `make signoff` from a clean
 checkout of the release commit. The top's stages up to detailed routing
@@ -52,7 +59,13 @@ only the ECO's rules, eco2 and the make recipe of eco2.
 Commits after the release add the run records, the README and
 `flow/top/slow_tile_pin.tcl`, a scratch script that builds a layout with
 one slow tile pin on purpose; it runs by hand (at commit 5c7bb5c and
-later), outside `make signoff` and CI.
+later), outside `make signoff` and CI. Two later commits change scripts
+that no layout stage runs: the content stamps leave a SPEF's `*DATE`
+line out of their digest (693a65f), so that a kept build is not redone
+for a new extraction date, and the view limits list an output driven by
+a tie cell as a constant without a limit (d3e0891), which icp_top's
+hand-off views needed; the tile's views come out byte for byte as
+before.
 
 Still listed as a miss at both releases (signoff/pending): `xprop`. The
 four-state reset simulation runs on the RTL as elaborated by Yosys
@@ -94,11 +107,6 @@ Known weaknesses, which no check that the project runs judges:
 - eco2 reads its list of slow pins once, before it splits nets, so on
   the release build its second split put a BUFx24 in front of one load
   that the first split had already moved.
-- The tile pins' limits are judged by the top's electrical check, but
-  that check has not yet been seen to fail on a layout with a slow tile
-  pin: the scratch layout's detailed routing (about 20 minutes and 24 GB
-  on the whole top) was stopped three times so as not to starve the
-  sign-off runs beside it (runs/rounding_pin_limits.rst, section 10).
 - Sign-off's electrical check judged the scan-enable tree in both modes
   (its worst pin before eco2's split was on that tree). Whether it
   judges `scan_mode`, which reached the east tiles at about 780 ps by
@@ -182,7 +190,7 @@ Verilog, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts in
 | `make tile-place`, `make tile-handoff` | the tile through placement, or to GDS, LEF and Liberty (one corner a session) |
 | `make top-place`, `make top-cts`, `make top-grt`, `make top-route`, `make top-eco`, `make top-eco2`, `make top-gds` | the top's stages on the tile's views; `top-grt` stops with its congestion report when the router's table shows overflow; `top-eco` mends up to 200 route markers and repairs slew, hold and setup on the route's extracted parasitics, in up to three sessions when its routing stops on a pin without access point; `top-eco2` moves the cells at up to 50 markers that the ECO's route left |
 | `make signoff` | both levels rebuilt, `signoff run` on each and the project's own checks, in three phases of two lanes (the Makefile's section "Sign-off of both levels"); 4 h 44 min from a clean checkout at release 1.0 (runs/release_1.0.rst), about 4 h at fd708e9 with the tile's flow already built |
-| `make handoff` | the hand-off views of both levels in build/handoff (GDS, LEF, Liberty at SS, TT and FF with slew and load limits on every pin, Verilog, SPEF, SDC per mode and corner) and their read-back checks |
+| `make handoff` | the hand-off views of both levels in build/handoff (GDS, LEF, Liberty at SS, TT and FF with slew and load limits on every pin that the block reads or drives, tie outputs aside, Verilog, SPEF, SDC per mode and corner) and their read-back checks |
 | `make check-port-budgets`, `make bus-report`, `make check-bus-latency-final` | tile pin arrivals against the tile's port budgets on the routed top, each bus's wire by layer and any pass over a tile, the register count on the final netlists |
 | `make top-congestion-picture`, `make top-layout-picture` | the global route's congestion map and the routed top, as PNG in runs/ |
 | `make top-grt TOP_GRT_OVERFLOW_LIMIT=N`, `make top-route TOP_DRT_END_ITER=K` | a run known to be dirty: let N units of global routing overflow through, stop detailed routing after iteration K |
