@@ -42,7 +42,8 @@ The layout of release 1.1 is the build of commit e13f9a2. Its sign-off:
   tiles' registers -26.5 to -10.5 ps (SS) and +1.3 to +7.7 ps (FF) from
   the top's clk mean, bound 33 ps.
 - `make ci` from a fresh clone of e13f9a2 with an empty HOME: 12 of 12
-  steps passed.
+  steps passed; again from a fresh clone of bec6033, which adds the two
+  script commits below: 12 of 12 in 2,015 s.
 - `make handoff` on this build: the views of both levels built, icp_top's
   with pin limits, and read back (LEF, Liberty and timing pass;
   runs/rounding_pin_limits.rst, section 11).
