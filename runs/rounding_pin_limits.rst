@@ -476,7 +476,67 @@ The second attempt, with the view_limits.py of commit d3e0891, ended at
    (12 of 12 rows ok at each level; the tile's func slow setup 1.308 ps
    and fast hold 7.671 ps on both sides)
 
-12 What was not run
+12 make signoff from a clean checkout of 8a3d295
+================================================
+
+A fresh clone of commit 8a3d295 (the release's design and flow; the
+commits after e13f9a2 change only records and the README) with an empty
+build/ on this machine (15 cores, 47 GB), ``make signoff`` with no
+variable set, started at 15:05 UTC. Thread counts are the ones that the
+scripts pin. Stage wall times:
+
+.. code-block:: text
+
+   level     stage                     s      min
+   icp_tile  synthesis                23      0.4
+   icp_tile  placement               585      9.8
+   icp_tile  clock tree               78      1.3
+   icp_tile  routing               2,787     46.5
+   icp_tile  final database           93      1.6
+   icp_tile  views, SS/TT/FF          78      1.3
+   icp_top   synthesis                47      0.8
+   icp_top   placement             1,451     24.2
+   icp_top   clock trees             310      5.2
+   icp_top   global routing          324      5.4   overflow 0, setup +1.1 ps, hold -5.0 ps
+   icp_top   detailed routing      4,860     81.0   0 violations after iteration 12
+   icp_top   ECO                   6,372    106.2   three sessions, see below
+
+The tile came out byte for byte as in the release build (the three
+Liberty views and the GDS compared), and so did the top's placed
+database. The top's clock-tree database did not: two cells'
+orientations differ (u_pose_transform/_09267_ R0 for MY,
+u_result_merge/entry_q[745]_reg MY for R0), from the same inputs and
+content stamps as the release build's, and from there the top's layout
+is a new one. Global routing ended with hold -5.0 ps by the flow's
+estimate (-0.6 ps in the release build), and detailed routing went
+37,904, 13,064, 11,833, 1,078, 161, 38, 32, 31, 31, 4, 3, 3 and 0.
+
+The ECO's first session stopped on DRT-1231 at
+u_result_merge/entry_q[2571]_reg/SE and entry_q[1732]_reg/SE, its second,
+with those two mirrored, at u_accumulate/sp_ring_q[62]_reg/SI, and its
+third, the last that make allows, routed the 1,050 changed nets to zero
+after iteration 8 (11,002, 1,157, 743, 78, 31, 25, 14, 14, 0). Its rules
+on this layout:
+
+.. code-block:: text
+
+   eco: routed and extracted, setup -28.5 ps, TNS -261.6 ps, hold -1.3 ps
+   eco: tiles u_tile_ne,u_tile_se behind tile_clock_east: 48.5 ps ahead of the registers at the slow corner, aim 12.0
+   eco: tile_clock_east is not driven by a delay stage beside it; its tiles are not moved
+   eco: tiles u_tile_nw,u_tile_sw behind tile_clock_west: 55.2 ps ahead of the registers at the slow corner, aim 12.0
+   eco: delay stage tile_clock_west_eco_delay_029021 behind tile_clock_west: 32.6 ps ahead
+   eco: delay stage tile_clock_west_eco_delay_129022 behind tile_clock_west: 8.5 ps ahead
+   eco: setup 16.5 ps, TNS 0.0 ps, hold 5.1 ps, 1050 nets routed again, 0 violations
+
+The east tile pair stands 48.5 ps ahead of the top's registers at the
+slow corner by the ECO's measure, against 30.1 ps on the release build,
+and the ECO's tile balance rule cannot move it (no delay stage ahead of
+tile_clock_east). eco2 found no slew or load violation on the ECO's
+extraction and rerouted 2 nets. The run was still going when this
+section was written (eco2's routing at 20:10 UTC); its verdicts follow
+in a later section.
+
+13 What was not run
 ===================
 
 - The tile's sign-off run is that of 3577f77; it was not repeated at the

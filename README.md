@@ -49,7 +49,13 @@ The layout of release 1.1 is the build of commit e13f9a2. Its sign-off:
   runs/rounding_pin_limits.rst, section 11).
 
 How it was built, plainly: not by one `make signoff` from a clean
-checkout of the release commit. The top's stages up to detailed routing
+checkout of the release commit. A `make signoff` from a clean checkout
+of 8a3d295 (same design and flow) was started at 15:05 UTC on
+2026-12-28; its tile came out byte for byte as the release build's, but
+its top's clock-tree stage flipped two cells and made a new layout on
+which the east tile pair is 48.5 ps ahead of the top's registers, which
+the ECO cannot move. That run's verdicts are not in this commit
+(runs/rounding_pin_limits.rst, section 12). The top's stages up to detailed routing
 come from a clean checkout of fd708e9, whose inputs are the same at
 e13f9a2 (make's content stamps kept them); the ECO, eco2 and final
 stages were run at 3577f77 and e13f9a2, and the sign-off runs and own
@@ -93,7 +99,11 @@ Known weaknesses, which no check that the project runs judges:
   eco2's has not yet been needed.
 - Runs do not always repeat file for file: from the same inputs and
   thread counts, the top's placement once differed in one cell's
-  orientation.
+  orientation, and the clock-tree stage of the clean-checkout run of
+  8a3d295 in two, which made a different layout from there on.
+- The ECO's tile balance rule can add delay only ahead of the west tile
+  pair; on the clean-checkout run of 8a3d295 the east pair stood 48.5 ps
+  ahead of the top's registers at SS by the ECO's measure.
 - The ECO's port registers are found by its own trace from the ports
   through buffers (52 registers of clk against sign-off's 58), and its
   limit (70 ps after their mean) was set from the one run that it was
