@@ -532,9 +532,50 @@ The east tile pair stands 48.5 ps ahead of the top's registers at the
 slow corner by the ECO's measure, against 30.1 ps on the release build,
 and the ECO's tile balance rule cannot move it (no delay stage ahead of
 tile_clock_east). eco2 found no slew or load violation on the ECO's
-extraction and rerouted 2 nets. The run was still going when this
-section was written (eco2's routing at 20:10 UTC); its verdicts follow
-in a later section.
+extraction and rerouted 2 nets (2,187 s); the final database took 165 s.
+Step wall times: tile-handoff 3,703 s, top-gds 15,882 s, the tile's
+sign-off run 2,080 s beside it, the top's 2,935 s. The run ended at
+21:27 UTC, 6 h 22 min after it started, with exit status 2:
+
+.. code-block:: text
+
+   SIGNOFF PASS icp_tile: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL icp_top (not signed off): 29 passed; failed: slack; not applicable: lock, frozen,
+     antenna, faults
+   figures: cell_area_um2=8637.1 wire_length_um=6.2455e+05 power_mw=290.01
+     setup_slack_ns=0.016515 hold_slack_ns=-0.000341
+   FAIL  slack  40 of 42 items passed
+     fail hold/func/SS: -0.000341 ns (at least 0), u_tile_se/res_out[29] to
+       u_result_se/result_out[29]_reg/D; 1 of 18595 endpoints miss
+     fail hold/shift/SS: the same path
+   check-flat-timing   FLAT FAIL: 2 problems
+     func and shift, slow, hold -4.3 ps (TNS -35.1 ps), u_tile_ne/res_out[2]_reg to
+       u_result_ne/result_out[2]_reg, then ne and se result bits
+     setup +1.3 ps at SS, hold +1.3 ps at FF
+   check-clocks        CLOCKS FAIL: 2 problems
+     slow   u_tile_ne reg   mean - top clk mean   -45.8 ps, bound 33 ps: FAIL
+     slow   u_tile_se reg   mean - top clk mean   -44.9 ps, bound 33 ps: FAIL
+     (nw -3.0, sw -3.1; at FF -9.7 to +2.6 ps; clk_lite -1.4 ps at SS, -17.6 ps at FF)
+   check-rules of both levels, check-bus-latency, check-xprop-elaborated, check-scan-shift,
+     check-slvt, check-port-budgets, bus-report: PASS
+   11 passed, 3 failed
+
+All three misses have one cause: the east tiles' registers are clocked
+about 45 ps before the top's at SS, so the tiles' result outputs reach
+the top's result registers early. On the release build the same pair
+stood 26 ps ahead, inside the 33 ps bound. The clock-tree stage builds
+delay stages on the west leg of the tile trunk only ("tile trunk with 2
+west, 0 east and 0 root delay stages" in both runs), and the ECO's
+balance rule adds delay only where a delay stage already drives the pair
+buffer, so nothing in the flow can retard the east pair once routing
+lands it early. The mend is in the flow: let the ECO put a first delay
+stage ahead of a pair buffer that has none, or give the tree's east leg
+its own stage. Neither has been written or run yet.
+
+So ``make signoff`` from a clean checkout does not yet give SIGNOFF PASS
+at the top: the release's sign-off stands on the build of e13f9a2
+(sections 8 and 9), whose clock tree differs from this run's in two
+cells' orientation.
 
 13 What was not run
 ===================

@@ -158,3 +158,18 @@ icp_top,eco2,,,,,0,8763.5,3577f77,37
 icp_top,final,9.2,0.0,4.9,,0,8763.5,3577f77,309
 icp_top,eco2,,,,,0,8764.4,e13f9a2,2171
 icp_top,final,9.0,0.0,4.9,,0,8764.4,e13f9a2,317
+icp_tile,synth,,,,,,3048.9,8a3d295,23
+icp_tile,floorplan,,,,,,3342.4,8a3d295,22
+icp_tile,place,28.7,0.0,-4.2,325,,4061.5,8a3d295,585
+icp_tile,cts,21.6,0.0,7.2,,,4250.4,8a3d295,78
+icp_tile,route,16.4,0.0,10.0,,0,4260.9,8a3d295,2787
+icp_tile,final,1.3,0.0,7.4,,0,4260.9,8a3d295,93
+icp_top,synth,,,,,,6813.3,8a3d295,47
+icp_top,floorplan,,,,,,7577.7,8a3d295,16
+icp_top,place,-41.0,-217.8,4.4,,,8198.0,8a3d295,1451
+icp_top,cts,17.6,0.0,6.4,,,8628.8,8a3d295,310
+icp_top,grt,1.1,0.0,-5.0,0,,8683.4,8a3d295,324
+icp_top,route,1.1,0.0,-5.0,,0,8683.4,8a3d295,4860
+icp_top,eco,16.5,0.0,5.1,,0,8750.0,8a3d295,6372
+icp_top,eco2,,,,,0,8750.4,8a3d295,2187
+icp_top,final,16.5,0.0,5.1,,0,8750.4,8a3d295,165

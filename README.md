@@ -49,19 +49,26 @@ The layout of release 1.1 is the build of commit e13f9a2. Its sign-off:
   runs/rounding_pin_limits.rst, section 11).
 
 How it was built, plainly: not by one `make signoff` from a clean
-checkout of the release commit. A `make signoff` from a clean checkout
-of 8a3d295 (same design and flow) was started at 15:05 UTC on
-2026-12-28; its tile came out byte for byte as the release build's, but
-its top's clock-tree stage flipped two cells and made a new layout on
-which the east tile pair is 48.5 ps ahead of the top's registers, which
-the ECO cannot move. That run's verdicts are not in this commit
-(runs/rounding_pin_limits.rst, section 12). The top's stages up to detailed routing
+checkout of the release commit. The top's stages up to detailed routing
 come from a clean checkout of fd708e9, whose inputs are the same at
 e13f9a2 (make's content stamps kept them); the ECO, eco2 and final
 stages were run at 3577f77 and e13f9a2, and the sign-off runs and own
 checks by their make steps (runs/rounding_pin_limits.rst, sections 8
 and 9). The three commits after fd708e9 that reach the layout change
 only the ECO's rules, eco2 and the make recipe of eco2.
+
+`make signoff` from a clean checkout does not yet pass. From a clean
+checkout of 8a3d295 (the release's design and flow) it ended 11 passed,
+3 failed in 6 h 22 min: icp_tile SIGNOFF PASS (28), icp_top SIGNOFF FAIL
+(29 passed; hold -0.3 ps at SS on one tile-to-top result path), flat
+timing FAIL (hold -4.3 ps at SS) and the clock balance FAIL (east tiles
+-45.8 and -44.9 ps from the top's clk mean at SS, bound 33 ps). Its tile
+came out byte for byte as the release build's, but the top's clock-tree
+stage set two cells' orientation differently, and on the layout that
+followed the east tile pair was clocked early, which neither the tree
+nor the ECO can retard: the tree puts delay stages on the west leg only,
+and the ECO's balance rule only adds to an existing stage
+(runs/rounding_pin_limits.rst, section 12).
 
 Commits after the release add the run records, the README and
 `flow/top/slow_tile_pin.tcl`, a scratch script that builds a layout with
@@ -93,17 +100,15 @@ Known weaknesses, which no check that the project runs judges:
 - Thin margins: the tile's setup slack is +1.3 ps at SS, and the top's
   worst slew pin lies close to the limit.
 - The ECO's detailed routing stops with DRT-1231 on pins that the ECO
-  did not touch (the same two scan enable pins in the solver on the runs
-  of fd708e9 and 3577f77). The ECO and eco2 retry in a new session that
-  mirrors those cells; the ECO's retry routed clean both times, and
-  eco2's has not yet been needed.
+  did not touch (two scan enable pins in the solver on the runs of
+  fd708e9 and 3577f77; two in the result merge and then a scan input in
+  the accumulator on the clean-checkout run of 8a3d295). The ECO and
+  eco2 retry in a new session that mirrors those cells, three sessions
+  at most; the clean-checkout run's ECO needed all three.
 - Runs do not always repeat file for file: from the same inputs and
   thread counts, the top's placement once differed in one cell's
   orientation, and the clock-tree stage of the clean-checkout run of
   8a3d295 in two, which made a different layout from there on.
-- The ECO's tile balance rule can add delay only ahead of the west tile
-  pair; on the clean-checkout run of 8a3d295 the east pair stood 48.5 ps
-  ahead of the top's registers at SS by the ECO's measure.
 - The ECO's port registers are found by its own trace from the ports
   through buffers (52 registers of clk against sign-off's 58), and its
   limit (70 ps after their mean) was set from the one run that it was
@@ -113,8 +118,10 @@ Known weaknesses, which no check that the project runs judges:
   rule moved none.
 - The ECO's tile balance rule judges the slow corner only, with an aim
   (12 ps ahead) taken from the one run of fd708e9, and can move only the
-  west pair, whose buffer sits behind delay stages; the east pair stands
-  26 ps ahead at SS against the 33 ps bound.
+  west pair, whose buffer sits behind delay stages. On the release build
+  the east pair stands 26 ps ahead at SS against the 33 ps bound; on the
+  clean-checkout run of 8a3d295 it stood 45 ps ahead and failed the top's
+  hold, flat timing and the clock balance.
 - eco2 reads its list of slow pins once, before it splits nets, so on
   the release build its second split put a BUFx24 in front of one load
   that the first split had already moved.
@@ -160,8 +167,11 @@ SRAM power, so they are estimates.
 
 ## Status
 
-Release 1.1 is the signed-off design (see above); release 1.0
-(commit 3dc4e27) carries the two faults that it mends. The path to release 1.0 is in the run records: the tile's
+Release 1.1 is the signed-off design (see above), on the build of
+e13f9a2; release 1.0 (commit 3dc4e27) carries the two faults that it
+mends. Open: `make signoff` from a clean checkout fails at the top
+(the east tile pair's clock, runs/rounding_pin_limits.rst, section 12),
+and `xprop` (signoff/pending). The path to release 1.0 is in the run records: the tile's
 in runs/tile_*.rst, the top's closure on the 2.18:1 outline in
 runs/top_closure.rst, and the release run in runs/release_1.0.rst. The
 runs of release 1.1, with the solver's rounding mended and the pin
@@ -200,7 +210,7 @@ Verilog, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts in
 | `make ci` |the test command: lock, design, bench and coverage at both levels, mutants, the tile's flow through placement, early sign-off of both levels, the floorplan and scan rule check |
 | `make tile-place`, `make tile-handoff` | the tile through placement, or to GDS, LEF and Liberty (one corner a session) |
 | `make top-place`, `make top-cts`, `make top-grt`, `make top-route`, `make top-eco`, `make top-eco2`, `make top-gds` | the top's stages on the tile's views; `top-grt` stops with its congestion report when the router's table shows overflow; `top-eco` mends up to 200 route markers and repairs slew, hold and setup on the route's extracted parasitics, in up to three sessions when its routing stops on a pin without access point; `top-eco2` moves the cells at up to 50 markers that the ECO's route left |
-| `make signoff` | both levels rebuilt, `signoff run` on each and the project's own checks, in three phases of two lanes (the Makefile's section "Sign-off of both levels"); 4 h 44 min from a clean checkout at release 1.0 (runs/release_1.0.rst), about 4 h at fd708e9 with the tile's flow already built |
+| `make signoff` | both levels rebuilt, `signoff run` on each and the project's own checks, in three phases of two lanes (the Makefile's section "Sign-off of both levels"); 4 h 44 min from a clean checkout at release 1.0 (runs/release_1.0.rst); 6 h 22 min from a clean checkout of 8a3d295, which did not pass (see above) |
 | `make handoff` | the hand-off views of both levels in build/handoff (GDS, LEF, Liberty at SS, TT and FF with slew and load limits on every pin that the block reads or drives, tie outputs aside, Verilog, SPEF, SDC per mode and corner) and their read-back checks |
 | `make check-port-budgets`, `make bus-report`, `make check-bus-latency-final` | tile pin arrivals against the tile's port budgets on the routed top, each bus's wire by layer and any pass over a tile, the register count on the final netlists |
 | `make top-congestion-picture`, `make top-layout-picture` | the global route's congestion map and the routed top, as PNG in runs/ |
