@@ -342,12 +342,17 @@ proc eco_spread_slow_clock_legs {limit} {
 # without the late derate of 5% that arrivals and the view's clock tree
 # path carry (the route of fd708e9 read 37.0 and 38.6 ps for the west
 # tiles so, against 35.3 and 37.3 at sign-off). A pair outside WINDOW of
-# the aim whose buffer is driven by one of the tree stage's delay stages
-# beside it takes one more stage of CELL on that short net while the
-# stage brings the gap nearer to the aim, up to LIMIT stages; a stage
-# that does not is taken out again. A pair without such a stage is only
-# reported: a stage on a long net would drop that net's extracted wire
-# from the judgement. Returns the stages added.
+# the aim takes a stage of CELL just ahead of its buffer while the stage
+# brings the gap nearer to the aim, up to LIMIT stages; a stage that does
+# not is taken out again. The tree stage puts its delay stages on one leg
+# only, so one pair's buffer is driven from the halfway repeater over a
+# long wire. The first stage there splits that wire at the buffer's end,
+# and the timer then holds the wire without its extraction. That stage is
+# judged by what it adds between the wire's end and the tile pins, and
+# the wire's delay as extracted before it is kept in the gap from then on.
+# (The route of 8a3d295's clean checkout left the east pair, which had no
+# stage, 48.5 ps ahead, and sign-off read its tiles 45.8 and 44.9 ps
+# ahead at SS.) Returns the stages added.
 proc eco_tile_insertion {} {
   set file [open [format $::env(TILE_LIBERTY) slow]]
   set text [read $file]
@@ -384,6 +389,16 @@ proc eco_tile_pair_gap {tiles insertion} {
   return [expr {([eco_register_mean clk] - $pins / [llength $tiles] - $insertion) / 1.05}]
 }
 
+# Mean late arrival at the tiles' clock pins less that at PIN, at the
+# slow corner
+proc eco_tile_pair_through {tiles pin} {
+  set pins 0.0
+  foreach tile $tiles {
+    set pins [expr {$pins + [get_property [get_pins $tile/clk] arrival_max_rise]}]
+  }
+  return [expr {$pins / [llength $tiles] - [get_property $pin arrival_max_rise]}]
+}
+
 proc eco_balance_tile_pairs {cell aim window limit} {
   set block [ord::get_db_block]
   set insertion [eco_tile_insertion]
@@ -406,16 +421,22 @@ proc eco_balance_tile_pairs {cell aim window limit} {
     set gap [eco_tile_pair_gap $tiles $insertion]
     puts [format "eco: tiles %s behind %s: %.1f ps ahead of the registers at the slow corner, aim %.1f" \
       [join $tiles ,] $buffer_name $gap $aim]
+    # BIAS is the judged gap less the timer's, once a stage has split the
+    # long wire
+    set bias 0.0
     for {set stage 0} {$stage < $limit && abs($gap - $aim) > $window} {incr stage} {
       set input [$buffer findITerm A]
       set net [$input getNet]
       set upper [eco_driver $net]
-      if {$upper eq "" || [string match *dbBTerm* $upper]
-          || [[[$upper getInst] getMaster] getName] ne $cell
-          || [llength [$net getITerms]] != 2
-          || [eco_distance [eco_pin_point $upper] [eco_pin_point $input]] > [ord::microns_to_dbu 10.0]} {
-        puts "eco: $buffer_name is not driven by a delay stage beside it; its tiles are not moved"
-        break
+      if {$upper eq "" || [string match *dbBTerm* $upper]} {
+        error "eco: $buffer_name/A has no driving cell"
+      }
+      set short [expr {[[[$upper getInst] getMaster] getName] eq $cell
+          && [llength [$net getITerms]] == 2
+          && [eco_distance [eco_pin_point $upper] [eco_pin_point $input]] <= [ord::microns_to_dbu 10.0]}]
+      if {!$short} {
+        if {$stage > 0} { error "eco: stage $stage behind $buffer_name is not beside it" }
+        set through_before [eco_tile_pair_through $tiles [eco_sta_pin $input]]
       }
       set name [format "%s_eco_delay_%d" $buffer_name $stage]
       set box [$buffer getBBox]
@@ -427,17 +448,25 @@ proc eco_balance_tile_pairs {cell aim window limit} {
       if {![string match *${name}* [$delay getName]]} {
         error "eco: delay stage $name was not made: $buffer_name/A is driven by [$delay getName]"
       }
-      set trial [eco_tile_pair_gap $tiles $insertion]
+      if {$short} {
+        set trial [expr {[eco_tile_pair_gap $tiles $insertion] + $bias}]
+      } else {
+        set added_delay [expr {[eco_tile_pair_through $tiles [eco_sta_pin [$delay findITerm A]]] - $through_before}]
+        set trial [expr {$gap - $added_delay / 1.05}]
+        set bias [expr {$trial - [eco_tile_pair_gap $tiles $insertion]}]
+        puts [format "eco: delay stage %s splits the wire to %s: %.1f ps from the wire's end to the tiles" \
+          [$delay getName] $buffer_name $added_delay]
+      }
       if {abs($trial - $aim) >= abs($gap - $aim)} {
         puts [format "eco: a delay stage behind %s would leave %.1f ps; not kept" $buffer_name $trial]
         set output [$delay findITerm Y]
-        set short [$output getNet]
+        set stub [$output getNet]
         $input disconnect
         [$delay findITerm A] disconnect
         $output disconnect
         $input connect $net
         odb::dbInst_destroy $delay
-        odb::dbNet_destroy $short
+        odb::dbNet_destroy $stub
         break
       }
       puts [format "eco: delay stage %s behind %s: %.1f ps ahead" [$delay getName] $buffer_name $trial]
