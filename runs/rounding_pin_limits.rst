@@ -2,9 +2,9 @@
 .. rounding_pin_limits.rst : solver rounding mend, block pin limits, their runs
 .. ===========================================================================
 
-===========
-Release 1.1
-===========
+====================
+Releases 1.1 and 1.2
+====================
 
 1 What changed
 ==============
@@ -577,8 +577,97 @@ at the top: the release's sign-off stands on the build of e13f9a2
 (sections 8 and 9), whose clock tree differs from this run's in two
 cells' orientation.
 
-13 What was not run
+13 The ECO's balance rule for a pair with no delay stage (commit 8cfe720)
+=======================================================================
+
+The ECO's tile balance rule (flow/top/eco_rules.tcl) now also retards a
+pair whose buffer is driven from the halfway repeater over a long wire.
+Its first stage goes just ahead of the pair buffer, on the buffer's end
+of the wire. The timer then holds that wire without its extraction, so
+the stage is judged by what it adds between the wire's end and the tile
+pins, and the wire's delay as extracted before it stays in the gap for
+any later stage. Pairs whose buffer already sits behind a delay stage are
+judged as before.
+
+The run: a copy of the clean checkout of 8a3d295 (section 12) with its
+build, moved to commit 8cfe720 (git checkout), and ``make signoff`` with
+no variable set, started at 22:05 UTC. make's content stamps redid only
+the tile's three views (their stamps read the tile's SPEF, whose digest
+leaves out the ``*DATE`` line since 693a65f; the views came out equal,
+so no top stage before the ECO ran again) and, from the ECO on, every
+stage of the top. Everything up to the top's routed database is thus that
+of the clean checkout of section 12.
+
+.. code-block:: text
+
+   eco: tiles u_tile_ne,u_tile_se behind tile_clock_east: 48.5 ps ahead of the registers at the slow corner, aim 12.0
+   eco: delay stage tile_clock_east_eco_delay_029021 splits the wire to tile_clock_east: 26.7 ps from the wire's end to the tiles
+   eco: delay stage tile_clock_east_eco_delay_029021 behind tile_clock_east: 23.1 ps ahead
+   eco: a delay stage behind tile_clock_east would leave -1.1 ps; not kept
+   eco: tiles u_tile_nw,u_tile_sw behind tile_clock_west: 55.2 ps ahead of the registers at the slow corner, aim 12.0
+   eco: delay stage tile_clock_west_eco_delay_029023 behind tile_clock_west: 32.6 ps ahead
+   eco: delay stage tile_clock_west_eco_delay_129024 behind tile_clock_west: 8.5 ps ahead
+   eco: setup 15.9 ps, TNS 0.0 ps, hold 5.2 ps, 1008 nets routed again, 0 violations
+
+The ECO's sessions stopped as in section 12: the first on DRT-1231 at
+u_result_merge/entry_q[2571]_reg/SE and entry_q[1732]_reg/SE, the second,
+in its third iteration, at u_accumulate/sp_ring_q[62]_reg/SI; the third
+routed to zero after iteration 7 (10,688, 1,142, 758, 81, 30, 17, 17, 0).
+eco2 repaired 4 slew and load pins of the ECO's extraction and routed 2
+nets (110, 33, 33, 3, 3, 0). Wall times: ECO 5,681 s (three sessions),
+eco2 1,950 s, final 184 s; top-gds 7,826 s, the tile's sign-off run
+1,939 s beside it, the top's 2,657 s. The run ended at 01:01 UTC, 2 h
+56 min after it started, with exit status 0:
+
+.. code-block:: text
+
+   SIGNOFF PASS icp_tile: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS icp_top: 30 passed; not applicable: lock, frozen, antenna, faults
+   figures: cell_area_um2=8634.9 wire_length_um=6.2436e+05 power_mw=290.01
+     setup_slack_ns=0.015935 hold_slack_ns=0.002158
+   slack        setup +15.9 ps at SS; hold +15.6 ps at SS (u_tile_se/res_out[8] to
+                u_result_se/result_out[8]_reg/D), +14.2 at TT, +2.2 at FF
+   electrical   worst slew 290.6 ps at FF (gain24938/A) against 320; 0 pins over
+   clocks       clock slew 44.5 ps at TT against 60; port skew 32.6 ps against 55.6
+   ir           1.57% VDD, 1.49% VSS (estimate: abstract SRAM power)
+   check-flat-timing   FLAT PASS: setup +1.3 ps at SS; hold +8.7 ps at SS, +2.2 ps at FF
+   check-clocks        CLOCKS PASS: tiles' register means from the top's clk mean
+     slow  nw -3.0, sw -3.2, ne -22.3, se -21.3 ps; fast  nw +2.5, sw +2.4, ne +2.8, se +3.7 ps
+     (bound 33 ps); clk_lite -1.2 ps at SS, -17.5 ps at FF (bound 30 ps)
+   check-rules of both levels, check-bus-latency, check-xprop-elaborated, check-scan-shift,
+     check-slvt, check-port-budgets, bus-report: PASS
+   14 passed, 0 failed
+
+The east tiles moved from -45.8 and -44.9 ps to -22.3 and -21.3 ps at
+SS, and the top's hold miss on the east result paths (-0.3 ps) became
++15.6 ps. The figures that rest on fakeram's abstract views (slack on
+SRAM paths, power, IR drop) are estimates. The layout's picture is
+runs/icp_top_final.png (make top-layout-picture on this build;
+release 1.1's picture is in that file's history at e1eb233).
+
+``make handoff`` on the same build afterwards (1,171 s) wrote the views
+of both levels, icp_top's three Liberty views each with max_transition on
+130 inputs and max_capacitance on 61 outputs; the tile's views came out
+byte for byte as release 1.1's. LEF, Liberty and timing read-back: PASS
+at both levels (icp_top's view timing equals sign-off's slack at every
+mode and corner to 0.001 ps). ``make ci`` from a fresh clone of 8cfe720
+(.ci/run, no HOME): 12 of 12 steps passed in 1,603 s.
+
+This build is release 1.2 (commit 8cfe720).
+
+What this run is not: a ``make signoff`` from an empty build. The stages
+up to the top's detailed routing come from the clean checkout of
+8a3d295, and make ran none of them again at 8cfe720, since their inputs
+are the same at both commits. A run of 8cfe720 or later from an empty
+build/ takes about 6 h 15 min on this machine (section 12's stage times
+with this run's ECO), and it has not been run.
+
+14 What was not run
 ===================
 
-- The tile's sign-off run is that of 3577f77; it was not repeated at the
-  release commit, whose tile inputs are the same.
+- The tile's sign-off run of the release is that of 3577f77; it was not
+  repeated at the release commit, whose tile inputs are the same. The
+  runs of sections 12 and 13 signed off the same tile layout (byte for
+  byte) at 8a3d295 and 8cfe720.
+- ``make signoff`` from an empty build at 8cfe720 or later: not run
+  (section 13).

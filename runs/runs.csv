@@ -173,3 +173,6 @@ icp_top,route,1.1,0.0,-5.0,,0,8683.4,8a3d295,4860
 icp_top,eco,16.5,0.0,5.1,,0,8750.0,8a3d295,6372
 icp_top,eco2,,,,,0,8750.4,8a3d295,2187
 icp_top,final,16.5,0.0,5.1,,0,8750.4,8a3d295,165
+icp_top,eco,15.9,0.0,5.2,,0,8747.8,8cfe720,5681
+icp_top,eco2,,,,,0,8748.3,8cfe720,1950
+icp_top,final,15.9,0.0,5.2,,0,8748.3,8cfe720,184

@@ -8,12 +8,24 @@ rigid update is solved by Horn's quaternion method with Jacobi rotations in
 32-bit fixed point. The block is built in ASAP7 for 900 MHz at the slow
 corner, as a top level `icp_top` with four instances of the tile `icp_tile`.
 
-![icp_top on the 2.18:1 outline, routed with no violation: the build of commit e13f9a2, release 1.1 (make top-layout-picture; runs/rounding_pin_limits.rst, sections 7 to 9)](runs/icp_top_final.png)
+![icp_top on the 2.18:1 outline, routed with no violation: the build of commit 8cfe720, release 1.2 (make top-layout-picture; runs/rounding_pin_limits.rst, section 13)](runs/icp_top_final.png)
 
 ## Release and status
 
-Release 1.1 is commit e1eb233 (records in runs/rounding_pin_limits.rst).
-It mends two faults of release 1.0 (commit 3dc4e27, runs/release_1.0.rst):
+Release 1.2 is commit 8cfe720, and its layout is that commit's build
+(records, added after it, in runs/rounding_pin_limits.rst, section 13).
+Its design and flow are HEAD's: the ECO's tile balance rule now
+also retards a tile pair whose clock buffer sits at the end of the
+trunk's long wire, with no delay stage ahead of it. Without that rule,
+`make signoff` from a clean checkout of 8a3d295 had failed at the top:
+the top's clock-tree stage set two cells' orientation differently from
+the release build's, and on the layout that followed the east tile pair
+was clocked 45 ps early (hold -0.3 ps at the top, flat hold -4.3 ps,
+clock balance -45.8 ps against 33; section 12).
+
+Release 1.1 (commit e1eb233, the build of e13f9a2) mended two faults of
+release 1.0 (commit 3dc4e27, runs/release_1.0.rst), and release 1.2
+keeps both mends:
 
 - The solver rounded Horn's matrix with a fixed 2^29 instead of
   2^(s_N - 1) (Function specification, section 7.4). A zero covariance,
@@ -29,59 +41,46 @@ It mends two faults of release 1.0 (commit 3dc4e27, runs/release_1.0.rst):
   and not judging that pin with the limits taken out of the tile's
   views (runs/rounding_pin_limits.rst, section 10).
 
-The layout of release 1.1 is the build of commit e13f9a2. Its sign-off:
+Sign-off of release 1.2, from one `make signoff` at 8cfe720 (14 passed,
+0 failed, 2 h 56 min; section 13):
 
-- `icp_tile`: SIGNOFF PASS, 29 checks (run at 3577f77; the tile's
-  layout and the files that its run reads are those of fd708e9).
-- `icp_top`: SIGNOFF PASS, 30 checks (run at 6e847bc with --record, which
-  renewed runs/signoff.csv): setup +9.0 ps at SS, hold +5.3 ps at FF,
-  clock slew 44.5 ps at TT, worst slew 283 ps against 320, IR drop 1.57%
-  (estimate).
-- Own checks: all ten pass. Flat timing of both levels: setup +1.3 ps
-  at SS (inside the tiles), hold +3.1 ps at SS and +5.3 ps at FF; the
-  tiles' registers -26.5 to -10.5 ps (SS) and +1.3 to +7.7 ps (FF) from
+- `icp_tile`: SIGNOFF PASS, 28 checks. The tile's layout is byte for
+  byte release 1.1's (built at fd708e9).
+- `icp_top`: SIGNOFF PASS, 30 checks: setup +15.9 ps at SS, hold +2.2 ps
+  at FF (+15.6 at SS), clock slew 44.5 ps at TT, worst slew 291 ps
+  against 320, IR drop 1.57% (estimate). Its record check passed
+  against runs/signoff.csv, which holds release 1.1's figures.
+- Own checks: all ten pass. Flat timing of both levels: setup +1.3 ps at
+  SS (inside the tiles), hold +8.7 ps at SS and +2.2 ps at FF; the
+  tiles' registers -22.3 to -3.0 ps (SS) and +2.4 to +3.7 ps (FF) from
   the top's clk mean, bound 33 ps.
-- `make ci` from a fresh clone of e13f9a2 with an empty HOME: 12 of 12
-  steps passed; again from a fresh clone of bec6033, which adds the two
-  script commits below: 12 of 12 in 2,015 s.
 - `make handoff` on this build: the views of both levels built, icp_top's
-  with pin limits, and read back (LEF, Liberty and timing pass;
-  runs/rounding_pin_limits.rst, section 11).
+  with pin limits (max_transition on 130 inputs, max_capacitance on 61
+  outputs), and read back (LEF, Liberty and timing pass).
+- `make ci` from a fresh clone of 8cfe720 with an empty HOME: 12 of 12
+  steps passed in 1,603 s.
 
-How it was built, plainly: not by one `make signoff` from a clean
-checkout of the release commit. The top's stages up to detailed routing
-come from a clean checkout of fd708e9, whose inputs are the same at
-e13f9a2 (make's content stamps kept them); the ECO, eco2 and final
-stages were run at 3577f77 and e13f9a2, and the sign-off runs and own
-checks by their make steps (runs/rounding_pin_limits.rst, sections 8
-and 9). The three commits after fd708e9 that reach the layout change
-only the ECO's rules, eco2 and the make recipe of eco2.
+How it was built, plainly: not from an empty build. The make run started
+from the build of the clean checkout of 8a3d295 (section 12), moved to
+8cfe720. make's content stamps ran none of the stages up to the top's
+detailed routing again, since their inputs are the same at both commits,
+and ran the ECO, eco2, the final stage and every check. `make signoff`
+from an empty build at 8cfe720 or later takes about 6 h 15 min here and
+has not been run; that is the open item of this release.
 
-`make signoff` from a clean checkout does not yet pass. From a clean
-checkout of 8a3d295 (the release's design and flow) it ended 11 passed,
-3 failed in 6 h 22 min: icp_tile SIGNOFF PASS (28), icp_top SIGNOFF FAIL
-(29 passed; hold -0.3 ps at SS on one tile-to-top result path), flat
-timing FAIL (hold -4.3 ps at SS) and the clock balance FAIL (east tiles
--45.8 and -44.9 ps from the top's clk mean at SS, bound 33 ps). Its tile
-came out byte for byte as the release build's, but the top's clock-tree
-stage set two cells' orientation differently, and on the layout that
-followed the east tile pair was clocked early, which neither the tree
-nor the ECO can retard: the tree puts delay stages on the west leg only,
-and the ECO's balance rule only adds to an existing stage
-(runs/rounding_pin_limits.rst, section 12).
+HEAD's flow does not rebuild release 1.1's layout: on that build's
+route the balance rule would now also put a stage ahead of the east
+pair (30.1 ps ahead, outside its 12 +- 10 ps window). Release 1.1 stays
+signed off on its own build.
 
-Commits after the release add the run records, the README and
-`flow/top/slow_tile_pin.tcl`, a scratch script that builds a layout with
-one slow tile pin on purpose; it runs by hand (at commit 5c7bb5c and
-later), outside `make signoff` and CI. Two later commits change scripts
-that no layout stage runs: the content stamps leave a SPEF's `*DATE`
-line out of their digest (693a65f), so that a kept build is not redone
-for a new extraction date, and the view limits list an output driven by
-a tie cell as a constant without a limit (d3e0891), which icp_top's
-hand-off views needed; the tile's views come out byte for byte as
-before.
+Commits after release 1.1 that no layout stage runs: the content stamps
+leave a SPEF's `*DATE` line out of their digest (693a65f), the view
+limits list an output driven by a tie cell as a constant without a limit
+(d3e0891), and `flow/top/slow_tile_pin.tcl`, a scratch script that
+builds a layout with one slow tile pin on purpose, runs by hand (at
+commit 5c7bb5c and later), outside `make signoff` and CI.
 
-Still listed as a miss at both releases (signoff/pending): `xprop`. The
+Still listed as a miss at every release (signoff/pending): `xprop`. The
 four-state reset simulation runs on the RTL as elaborated by Yosys
 (`make check-xprop-elaborated`, which passes), because Icarus 13 does
 not compile the RTL's SystemVerilog: unpacked array parameters,
@@ -104,7 +103,9 @@ Known weaknesses, which no check that the project runs judges:
   fd708e9 and 3577f77; two in the result merge and then a scan input in
   the accumulator on the clean-checkout run of 8a3d295). The ECO and
   eco2 retry in a new session that mirrors those cells, three sessions
-  at most; the clean-checkout run's ECO needed all three.
+  at most. The ECO on the clean checkout's route needed all three at
+  8a3d295 and again at 8cfe720 (the same three pins), where the two
+  stopped sessions cost 42 minutes.
 - Runs do not always repeat file for file: from the same inputs and
   thread counts, the top's placement once differed in one cell's
   orientation, and the clock-tree stage of the clean-checkout run of
@@ -117,11 +118,12 @@ Known weaknesses, which no check that the project runs judges:
   the top's hold and clock slew misses, and on the release build the
   rule moved none.
 - The ECO's tile balance rule judges the slow corner only, with an aim
-  (12 ps ahead) taken from the one run of fd708e9, and can move only the
-  west pair, whose buffer sits behind delay stages. On the release build
-  the east pair stands 26 ps ahead at SS against the 33 ps bound; on the
-  clean-checkout run of 8a3d295 it stood 45 ps ahead and failed the top's
-  hold, flat timing and the clock balance.
+  (12 ps ahead) taken from the one run of fd708e9. A pair's first stage
+  on the trunk's long wire is judged by the delay it adds after the
+  wire's end, since the timer drops the split wire's extraction; on the
+  run of 8cfe720 it judged the east pair at 23.1 ps ahead, and sign-off
+  read 22.3 and 21.3 ps at SS. Only delay can be added, so a pair that
+  routing makes late is reported, not moved.
 - eco2 reads its list of slow pins once, before it splits nets, so on
   the release build its second split put a BUFx24 in front of one load
   that the first split had already moved.
@@ -138,7 +140,8 @@ Known weaknesses, which no check that the project runs judges:
 Every figure below comes from the release run of commit 3dc4e27
 (runs/release_1.0.rst) unless its source says otherwise. Rows that name
 release 1.1 come from the build of e13f9a2 (runs/rounding_pin_limits.rst,
-sections 8 and 9). Power, IR drop
+sections 8 and 9), and rows that name release 1.2 from the build of
+8cfe720 (section 13). Power, IR drop
 and the SRAM timing rest on the abstract SRAM models and the estimated
 SRAM power, so they are estimates.
 
@@ -147,6 +150,7 @@ SRAM power, so they are estimates.
 | Core clock | 900 MHz at SS with 5% OCV | tile +1.3 ps setup, +7.7 ps hold; top +11.4 ps setup, +4.4 ps hold (sign-off, routed, extracted, SS to FF, func and shift) | tile and top sign-off, release run |
 | | | flat timing of both levels with their SPEF: +1.3 ps setup at SS (inside the tiles), hold +13.7 ps at SS and +4.4 ps at FF in both modes | make check-flat-timing, release run |
 | | | release 1.1 (build of e13f9a2): tile as release 1.0; top +9.0 ps setup at SS, +5.3 ps hold at FF; flat timing +1.3 ps setup at SS, hold +3.1 ps at SS and +5.3 ps at FF | top sign-off and make check-flat-timing, e13f9a2 |
+| | | release 1.2 (build of 8cfe720): tile as release 1.0; top +15.9 ps setup at SS, +2.2 ps hold at FF; flat timing +1.3 ps setup at SS, hold +8.7 ps at SS and +2.2 ps at FF | top sign-off and make check-flat-timing, 8cfe720 |
 | Throughput | at most 16 cycles per correspondence with three walkers a tile (12 with four) | 11.04 (bench workload, a street scene, 2,048 x 2,048, visit limit 32); 12.61 on a sphere shell with every query at 32 visits (RTL simulation); at most 15.6 for every input (derived) | sign-off bench, release run; Function specification, section 8 |
 | Solve | at most 4,000 cycles | 3,450 cycles | sign-off bench, release run |
 | Tile size | about 25,000 cells | 23,840 cells at synthesis (3 walkers), 27,448 placed | tile sign-off, release run |
@@ -160,6 +164,7 @@ SRAM power, so they are estimates.
 | SLVT share | at most 25% of cells | tile 0.6%, top 4.9% of cells (final netlists) | make check-slvt, release run |
 | Clock balance | clk_lite within 30 ps of clk | clk_lite's registers 16.5 ps (SS) and 24.5 ps (FF) before clk's mean; the tiles' registers -14.8 to -3.3 ps (SS) and +8.1 to +28.4 ps (FF) from it, bound 33 ps; sign-off's clocks check passes (port skew 38.6 ps against 55.55 ps, clock slew 52.1 ps at TT against 60 ps) | make check-clocks and top sign-off, release run |
 | | | release 1.1 (build of e13f9a2): the tiles' registers -26.5 to -10.5 ps (SS) and +1.3 to +7.7 ps (FF) from the top's clk mean, clk_lite +3.1 ps (SS) and -13.6 ps (FF); sign-off's clock slew 44.5 ps at TT, port skew 32.1 ps | make check-clocks and top sign-off, e13f9a2 |
+| | | release 1.2 (build of 8cfe720): the tiles' registers -22.3 to -3.0 ps (SS) and +2.4 to +3.7 ps (FF) from the top's clk mean, clk_lite -1.2 ps (SS) and -17.5 ps (FF); sign-off's clock slew 44.5 ps at TT, port skew 32.6 ps | make check-clocks and top sign-off, 8cfe720 |
 | Bus latencies | broadcast 3, result 3, map write 5 | 2, 2 and 4 on every bit (RTL) | make check-bus-latency, release run |
 | DRC and LVS | clean | routing, DRC and LVS pass at both levels | tile and top sign-off, release run |
 | Coverage | 90% of lines and branches | tile 99.2% and 97.8%; top 99.6% and 98.8% | sign-off coverage, release run |
@@ -167,15 +172,16 @@ SRAM power, so they are estimates.
 
 ## Status
 
-Release 1.1 is the signed-off design (see above), on the build of
-e13f9a2; release 1.0 (commit 3dc4e27) carries the two faults that it
-mends. Open: `make signoff` from a clean checkout fails at the top
-(the east tile pair's clock, runs/rounding_pin_limits.rst, section 12),
-and `xprop` (signoff/pending). The path to release 1.0 is in the run records: the tile's
+Release 1.2 is the signed-off design (see above), on the build of
+8cfe720; release 1.1 (on the build of e13f9a2) is signed off too, and
+release 1.0 (commit 3dc4e27) carries the two faults that 1.1 mends.
+Open: `make signoff` from an empty build at HEAD has not been run (about
+6 h 15 min), and `xprop` (signoff/pending). The path to release 1.0 is in the run records: the tile's
 in runs/tile_*.rst, the top's closure on the 2.18:1 outline in
 runs/top_closure.rst, and the release run in runs/release_1.0.rst. The
-runs of release 1.1, with the solver's rounding mended and the pin
-limits in the views, are in runs/rounding_pin_limits.rst. The table of
+runs of releases 1.1 and 1.2, with the solver's rounding mended, the
+pin limits in the views and the balance rule mended, are in
+runs/rounding_pin_limits.rst. The table of
 runs is runs/runs.csv and the sign-off figures of record are
 runs/signoff.csv (the top's from release 1.1's run, the tile's from
 release 1.0's, whose layout it keeps).
@@ -210,7 +216,7 @@ Verilog, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts in
 | `make ci` |the test command: lock, design, bench and coverage at both levels, mutants, the tile's flow through placement, early sign-off of both levels, the floorplan and scan rule check |
 | `make tile-place`, `make tile-handoff` | the tile through placement, or to GDS, LEF and Liberty (one corner a session) |
 | `make top-place`, `make top-cts`, `make top-grt`, `make top-route`, `make top-eco`, `make top-eco2`, `make top-gds` | the top's stages on the tile's views; `top-grt` stops with its congestion report when the router's table shows overflow; `top-eco` mends up to 200 route markers and repairs slew, hold and setup on the route's extracted parasitics, in up to three sessions when its routing stops on a pin without access point; `top-eco2` moves the cells at up to 50 markers that the ECO's route left |
-| `make signoff` | both levels rebuilt, `signoff run` on each and the project's own checks, in three phases of two lanes (the Makefile's section "Sign-off of both levels"); 4 h 44 min from a clean checkout at release 1.0 (runs/release_1.0.rst); 6 h 22 min from a clean checkout of 8a3d295, which did not pass (see above) |
+| `make signoff` | both levels rebuilt, `signoff run` on each and the project's own checks, in three phases of two lanes (the Makefile's section "Sign-off of both levels"); 4 h 44 min from a clean checkout at release 1.0 (runs/release_1.0.rst); 6 h 22 min from a clean checkout of 8a3d295, which did not pass; 2 h 56 min at 8cfe720 from that run's build, redoing the top from the ECO on (see above) |
 | `make handoff` | the hand-off views of both levels in build/handoff (GDS, LEF, Liberty at SS, TT and FF with slew and load limits on every pin that the block reads or drives, tie outputs aside, Verilog, SPEF, SDC per mode and corner) and their read-back checks |
 | `make check-port-budgets`, `make bus-report`, `make check-bus-latency-final` | tile pin arrivals against the tile's port budgets on the routed top, each bus's wire by layer and any pass over a tile, the register count on the final netlists |
 | `make top-congestion-picture`, `make top-layout-picture` | the global route's congestion map and the routed top, as PNG in runs/ |
