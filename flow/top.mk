@@ -80,7 +80,7 @@ $(TOP)/place.hash: $(TOP_PLACE_INPUTS) FORCE
 $(TOP)/place.odb: $(TOP)/place.hash
 	$(call run_stage,$(TOP)/place.log,$(TOP_ENV) $(OPENROAD) -no_init -no_splash -exit flow/top/place.tcl)
 
-TOP_CTS_INPUTS := $(TOP)/place.odb flow/top/cts.tcl $(TOP_COMMON) $(TOP_SDC)
+TOP_CTS_INPUTS := $(TOP)/place.odb flow/top/cts.tcl flow/top/mirroring.tcl flow/top/mirror.tcl $(TOP_COMMON) $(TOP_SDC)
 
 $(TOP)/cts.hash: $(TOP_CTS_INPUTS) FORCE
 	$(call content_stamp,$(TOP_CTS_INPUTS),$(TOP_TILE_DIGEST))

@@ -659,10 +659,33 @@ What this run is not: a ``make signoff`` from an empty build. The stages
 up to the top's detailed routing come from the clean checkout of
 8a3d295, and make ran none of them again at 8cfe720, since their inputs
 are the same at both commits. A run of 8cfe720 or later from an empty
-build/ takes about 6 h 15 min on this machine (section 12's stage times
-with this run's ECO), and it has not been run.
+build/ would take about 6 h on this machine: 21,330 s by section 12's
+step times with this run's ECO, eco2 and top sign-off (tile-handoff
+3,703 s, the top's stages to GDS 14,970 s, the top's sign-off run
+2,657 s). The ECO's two stopped sessions (DRT-1231) account for 42
+minutes of it. It has not been run.
 
-14 What was not run
+14 Mirroring in a session of its own (after release 1.2)
+=======================================================
+
+The top's clock-tree stage was run twice by hand from release 1.2's
+placed database (commit 6331e89's flow, outside make). optimize_mirroring
+mirrored 19,929 cells in one run and 19,930 in the other, and the two
+cts.odb differed; the first equalled release 1.2's, the second neither
+that nor release 1.1's. optimize_mirroring on the placed database read
+from disk gave the same result in five runs (8 threads and 1).
+
+The stage now writes its database before mirroring, runs the command in
+a session of its own (flow/top/mirror.tcl, from flow/top/mirroring.tcl)
+and applies the orientations that it returns. Two runs of the stage so
+gave byte-identical cts.odb, equal to release 1.2's. The same change in
+the placement stage gave two identical databases with the same 18,727
+mirrored cells, but not byte for byte release 1.2's place.odb; it was
+not kept, so the placement stage still mirrors in place (two runs of it,
+the clean checkouts of fd708e9 and 8a3d295, have given the same file).
+No run of make signoff contains this change.
+
+15 What was not run
 ===================
 
 - The tile's sign-off run of the release is that of 3577f77; it was not

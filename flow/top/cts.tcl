@@ -3,6 +3,7 @@
 # ===========================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] mirroring.tcl]
 
 read_db $build_dir/place.odb
 read_constraints
@@ -438,7 +439,7 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 15 -max_passes 10
 detailed_placement
-optimize_mirroring
+fresh_mirroring cts
 check_placement -verbose
 
 # ---------------------------------------------------------------------------

@@ -65,13 +65,20 @@ from the build of the clean checkout of 8a3d295 (section 12), moved to
 8cfe720. make's content stamps ran none of the stages up to the top's
 detailed routing again, since their inputs are the same at both commits,
 and ran the ECO, eco2, the final stage and every check. `make signoff`
-from an empty build at 8cfe720 or later takes about 6 h 15 min here and
+from an empty build at 8cfe720 or later would take about 6 h here and
 has not been run; that is the open item of this release.
 
 HEAD's flow does not rebuild release 1.1's layout: on that build's
 route the balance rule would now also put a stage ahead of the east
 pair (30.1 ps ahead, outside its 12 +- 10 ps window). Release 1.1 stays
 signed off on its own build.
+
+HEAD adds after release 1.2 the records of its run and one flow
+change: the top's clock-tree stage runs optimize_mirroring in a session
+of its own, since in place it mirrored 19,929 cells in one run and
+19,930 in another from the same database. Two runs of the changed stage
+gave release 1.2's cts.odb byte for byte (runs/rounding_pin_limits.rst,
+section 14); no make signoff has run with it.
 
 Commits after release 1.1 that no layout stage runs: the content stamps
 leave a SPEF's `*DATE` line out of their digest (693a65f), the view
@@ -109,7 +116,11 @@ Known weaknesses, which no check that the project runs judges:
 - Runs do not always repeat file for file: from the same inputs and
   thread counts, the top's placement once differed in one cell's
   orientation, and the clock-tree stage of the clean-checkout run of
-  8a3d295 in two, which made a different layout from there on.
+  8a3d295 in two, which made a different layout from there on. The
+  cause found is optimize_mirroring run in the stage's own session;
+  HEAD's clock-tree stage runs it in a session of its own (two runs
+  equal), while the placement and the tile's stages still run it in
+  place.
 - The ECO's port registers are found by its own trace from the ports
   through buffers (52 registers of clk against sign-off's 58), and its
   limit (70 ps after their mean) was set from the one run that it was
@@ -176,7 +187,7 @@ Release 1.2 is the signed-off design (see above), on the build of
 8cfe720; release 1.1 (on the build of e13f9a2) is signed off too, and
 release 1.0 (commit 3dc4e27) carries the two faults that 1.1 mends.
 Open: `make signoff` from an empty build at HEAD has not been run (about
-6 h 15 min), and `xprop` (signoff/pending). The path to release 1.0 is in the run records: the tile's
+6 h), and `xprop` (signoff/pending). The path to release 1.0 is in the run records: the tile's
 in runs/tile_*.rst, the top's closure on the 2.18:1 outline in
 runs/top_closure.rst, and the release run in runs/release_1.0.rst. The
 runs of releases 1.1 and 1.2, with the solver's rounding mended, the
