@@ -15,17 +15,27 @@ unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
 set signal_layers M2-M5
 set_routing_layers -signal $signal_layers -clock M4-M5
 
-# The bank clock trunk runs at double width and spacing. It crosses the
-# tile from the clk pin to the four bank pairs' buffers on M4, whose via
-# pads under the 0.504 um straps cut into its tracks, and at the default
-# rule its far end read 0.39 ns of slew against 0.32.
+# The bank clock trunk runs wide. It crosses the tile from the clk pin to
+# the four bank pairs' buffers on M4, whose via pads under the 0.504 um
+# straps cut into its tracks, and at the default rule its far end read
+# 0.39 ns of slew against 0.32. M4 and M5 take only widths that span an
+# odd number of tracks: the design rule manual forbids a width of an even
+# multiple of the minimum (M4.W.3, M5.W.3) or one spanning an even number
+# of tracks (M4.W.4, M5.W.4), and the technology LEF's width table lists
+# 0.024, 0.120, 0.216 um and up. The trunk takes 0.120 um, five times the
+# minimum, and the 0.072 um that the LEF's spacing table asks of a wire
+# wider than 0.025 um. (A double width of 0.048 um breaks M4.W.3.)
 set tech [ord::get_db_tech]
 set trunk_widths {}
 set trunk_spacings {}
 foreach name {M4 M5} {
   set layer [$tech findLayer $name]
-  lappend trunk_widths $name [ord::dbu_to_microns [expr {2 * [$layer getWidth]}]]
-  lappend trunk_spacings $name [ord::dbu_to_microns [expr {2 * [$layer getSpacing]}]]
+  set minimum [ord::dbu_to_microns [$layer getWidth]]
+  if {abs($minimum - 0.024) > 1e-6} {
+    error "route: $name has a minimum width of $minimum um, not the 0.024 um that the trunk's rule is made for"
+  }
+  lappend trunk_widths $name 0.120
+  lappend trunk_spacings $name 0.072
 }
 create_ndr -name bank_clock_trunk -width $trunk_widths -spacing $trunk_spacings
 assign_ndr -ndr bank_clock_trunk -net bank_clock_trunk
