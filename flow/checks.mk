@@ -1,11 +1,11 @@
 # ===========================================================================
-# checks.mk : bus register count and four-state reset simulation
+# checks.mk : bus register count, four-state reset simulation and the own deck's test
 # ===========================================================================
 
 PYTHON     ?= python3
 CHECKS_DIR ?= build/checks
 
-.PHONY: check-bus-latency check-xprop check-xprop-elaborated checks
+.PHONY: check-bus-latency check-xprop check-xprop-elaborated check-metal-edges-deck checks
 
 check-bus-latency:
 	$(PYTHON) flow/check_bus_latency.py --build $(CHECKS_DIR)/bus_latency
@@ -20,4 +20,9 @@ check-xprop:
 check-xprop-elaborated:
 	$(PYTHON) tests/xprop/run.py --elaborated --build $(CHECKS_DIR)/xprop_elaborated
 
-checks: check-bus-latency check-xprop-elaborated
+# The sign-off's own deck (signoff/decks/metal_edges.drc) on planted faults
+# and on the same shapes at the rules' values
+check-metal-edges-deck:
+	$(PYTHON) tests/decks/run_metal_edges.py --build $(CHECKS_DIR)/metal_edges
+
+checks: check-bus-latency check-xprop-elaborated check-metal-edges-deck

@@ -170,7 +170,7 @@ CI_LANES      := tile top flow
 CI_TILE_STEPS := signoff-lock signoff-quick-icp_tile signoff-coverage-icp_tile signoff-mutants-icp_tile
 CI_TOP_STEPS  := signoff-quick-icp_top signoff-coverage-icp_top signoff-mutants-icp_top
 CI_FLOW_STEPS := $(TILE_PLACE_TARGET) signoff-early-icp_tile check-rules-icp_tile \
-                 $(TOP_SYNTH_TARGET) signoff-early-icp_top
+                 $(TOP_SYNTH_TARGET) signoff-early-icp_top check-metal-edges-deck
 CI_LOG        := $(SIGNOFF_OUT)/ci
 
 # The flow lane prints as it goes; the others are printed when all end

@@ -70,3 +70,9 @@ names  = ["bcast_in[48]", "bcast_in[49]", "bcast_in[50]", "bcast_in[51]",
           "bcast_in[56]", "bcast_in[57]", "bcast_in[58]", "bcast_in[59]",
           "bcast_in[60]", "bcast_in[61]", "bcast_in[62]", "bcast_in[63]"]
 reason = "payload bits 63 to 48 are zero in every broadcast word: {16'b0, z, y, x} for map nodes and queries, and fields up to bit 43 in a configuration word"
+
+# The flow's DRC deck measures neither the gaps at wire ends on M2 and M3
+# nor the width of long wide wires on M4 and M5; this deck does, on the
+# whole GDS (signoff/decks/metal_edges.drc says how).
+[decks]
+own = ["signoff/decks/metal_edges.drc"]

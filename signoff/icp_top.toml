@@ -107,3 +107,9 @@ reason = "the registers are 32 bits wide at word addresses, and the register fil
 what   = "constant_output"
 names  = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
 reason = "the slave answers only OKAY (00) or SLVERR (10), so bit 0 of each response is 0"
+
+# The flow's DRC deck measures neither the gaps at wire ends on M2 and M3
+# nor the width of long wide wires on M4 and M5; this deck does, on the
+# whole GDS (signoff/decks/metal_edges.drc says how).
+[decks]
+own = ["signoff/decks/metal_edges.drc"]

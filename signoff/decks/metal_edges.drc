@@ -1,0 +1,57 @@
+# ===========================================================================
+# metal_edges.drc : the spacings at short edges and the wide-wire widths
+#                   that the flow's ASAP7 deck does not measure
+# ===========================================================================
+#
+# An own deck that the sign-off's drc check runs on the whole GDS (decks.own
+# in signoff/icp_tile.toml and signoff/icp_top.toml). Values are those of the
+# ASAP7 design rule manual, section 3.12 (M1 to M3, where the M1 rules hold
+# for M2 and M3) and section 3.14 (M4 and M5).
+#
+# Short edges. The flow's deck keeps a spacing marker only if no edge of the
+# rule's other lengths touches it, and the marker between two wire ends
+# touches the wires' long sides at its corners, so a gap at a wire end is
+# never reported: two M2 ends 20 nm apart, or an M2 end 20 nm from a long
+# side, give it no marker. Here each gap is measured between the two edges
+# that face each other, sorted by their lengths:
+#   S.2  an edge of at most 36 nm to one over 36 nm (tip to side)   25 nm
+#   S.3  two edges of 24 to 36 nm (tip to tip)                      27 nm
+#   S.4  two edges under 24 nm (tip to tip)                         31 nm
+#   S.5  one edge of 24 to 36 nm and one under 24 nm (tip to tip)   31 nm
+# M1 is left out: it holds only the kit's cells and rails, whose own tips
+# break these rules, and no routing.
+#
+# Wide wires. M4.W.3 and M5.W.3 forbid a width across the track of an even
+# multiple of 24 nm. The flow's deck finds it only on a piece shorter than
+# 481 nm along the track, so a long wire of 48 nm passes it. Here the width
+# across the track is measured on the whole wire: any 48, 96, ... 480 nm.
+
+source($input, $top_cell)
+report("Spacing at short edges of M2 and M3, and wide-wire widths of M4 and M5", $report)
+deep
+
+[[20, "M2"], [30, "M3"]].each do |number, name|
+  metal  = input(number, 0).merged
+  edges  = metal.edges
+  small  = edges.with_length(0, 24.nm)
+  middle = edges.with_length(24.nm, 36.nm + 1.dbu)
+  tip    = edges.with_length(0, 36.nm + 1.dbu)
+  side   = edges.with_length(36.nm + 1.dbu, nil)
+  tip.separation(side, 25.nm, projection).output("#{name}.S.2",
+    "#{name}.S.2 : Min. tip-to-side spacing, an edge <= 36 nm to one > 36 nm : 25nm")
+  middle.space(27.nm, projection).output("#{name}.S.3",
+    "#{name}.S.3 : Min. tip-to-tip spacing, both edges >= 24 nm and <= 36 nm : 27nm")
+  small.space(31.nm, projection).output("#{name}.S.4",
+    "#{name}.S.4 : Min. tip-to-tip spacing, both edges < 24 nm : 31nm")
+  middle.separation(small, 31.nm, projection).output("#{name}.S.5",
+    "#{name}.S.5 : Min. tip-to-tip spacing, one edge >= 24 nm and <= 36 nm, the other < 24 nm : 31nm")
+end
+
+# Width across the track: between horizontal edges on M4, vertical ones on M5
+[[40, "M4", 0], [50, "M5", 90]].each do |number, name, angle|
+  metal = input(number, 0).merged
+  across = metal.width(481.nm, projection).with_angle(angle)
+  even = (1..10).collect { |n| across.with_distance(48.nm * n, 48.nm * n + 1.dbu) }.inject(:+)
+  even.output("#{name}.W.3",
+    "#{name}.W.3 : Width across the track may not be an even multiple of 24 nm (whole wires)")
+end
