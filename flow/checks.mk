@@ -23,6 +23,6 @@ check-xprop-elaborated:
 # The sign-off's own deck (signoff/decks/metal_edges.drc) on planted faults
 # and on the same shapes at the rules' values
 check-metal-edges-deck:
-	$(PYTHON) tests/decks/run_metal_edges.py --build $(CHECKS_DIR)/metal_edges
+	$(PYTHON_EXE) tests/decks/run_metal_edges.py --build $(CHECKS_DIR)/metal_edges
 
 checks: check-bus-latency check-xprop-elaborated check-metal-edges-deck
