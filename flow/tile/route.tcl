@@ -15,27 +15,26 @@ unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
 set signal_layers M2-M5
 set_routing_layers -signal $signal_layers -clock M4-M5
 
-# The bank clock trunk runs wide. It crosses the tile from the clk pin to
-# the four bank pairs' buffers on M4, whose via pads under the 0.504 um
-# straps cut into its tracks, and at the default rule its far end read
-# 0.39 ns of slew against 0.32. M4 and M5 take only widths that span an
-# odd number of tracks: the design rule manual forbids a width of an even
-# multiple of the minimum (M4.W.3, M5.W.3) or one spanning an even number
-# of tracks (M4.W.4, M5.W.4), and the technology LEF's width table lists
-# 0.024, 0.120, 0.216 um and up. The trunk takes 0.120 um, five times the
-# minimum, and the 0.072 um that the LEF's spacing table asks of a wire
-# wider than 0.025 um. (A double width of 0.048 um breaks M4.W.3.)
+# The bank clock trunk keeps the default width and three times the
+# default spacing. It crosses the tile from the clk pin to the four bank
+# pairs' buffers on M4. At the default rule its far end read 0.39 ns of
+# slew against 0.32 (and 0.388 ns on a later route). Its width may not
+# grow by a small step: the design rule manual forbids an M4 or M5 width
+# that is an even multiple of the minimum (M4.W.3, M5.W.3), so the double
+# width that this rule once had broke it, and the technology LEF's next
+# width, 0.120 um, does not pass between the supply via pads under the
+# 0.504 um straps, 0.27 um apart, with the 0.072 um that its spacing table
+# asks: that trunk dropped to M2 and M3 at every strap, read 5.5 kohm and
+# clocked the banks 100 ps late (setup -23.8 ps). At 0.024 um with 0.072 um
+# of spacing it keeps to M4 and read 128 ps of slew at the far buffer.
 set tech [ord::get_db_tech]
 set trunk_widths {}
 set trunk_spacings {}
 foreach name {M4 M5} {
   set layer [$tech findLayer $name]
   set minimum [ord::dbu_to_microns [$layer getWidth]]
-  if {abs($minimum - 0.024) > 1e-6} {
-    error "route: $name has a minimum width of $minimum um, not the 0.024 um that the trunk's rule is made for"
-  }
-  lappend trunk_widths $name 0.120
-  lappend trunk_spacings $name 0.072
+  lappend trunk_widths $name $minimum
+  lappend trunk_spacings $name [expr {3 * [ord::dbu_to_microns [$layer getSpacing]]}]
 }
 create_ndr -name bank_clock_trunk -width $trunk_widths -spacing $trunk_spacings
 assign_ndr -ndr bank_clock_trunk -net bank_clock_trunk
@@ -73,7 +72,11 @@ estimate_parasitics -global_routing
 # Slew and load keep a fifth in hand for extraction: at the limit, an
 # OR4x1 on 74 um of wire read 0.368 ns of slew extracted against 0.32
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 15
+# Setup keeps 25 ps for the step from the global routes' estimate to the
+# extraction after detailed routing: it cost 15.1, 13.7 and 17.6 ps on
+# three routes of this stage, and the last left the tile at -2.0 ps with
+# 15 ps kept.
+repair_timing -setup -setup_margin 25
 repair_timing -hold -hold_margin 10
 
 # Repair cells are legalized and their nets routed again

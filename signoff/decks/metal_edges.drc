@@ -28,7 +28,9 @@
 
 source($input, $top_cell)
 report("Spacing at short edges of M2 and M3, and wide-wire widths of M4 and M5", $report)
-deep
+# Flat, so that each marker is one place in the design's coordinates: in
+# deep mode a fault inside a via cell is one marker for all its instances.
+flat
 
 [[20, "M2"], [30, "M3"]].each do |number, name|
   metal  = input(number, 0).merged
