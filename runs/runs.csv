@@ -176,3 +176,9 @@ icp_top,final,16.5,0.0,5.1,,0,8750.4,8a3d295,165
 icp_top,eco,15.9,0.0,5.2,,0,8747.8,8cfe720,5681
 icp_top,eco2,,,,,0,8748.3,8cfe720,1950
 icp_top,final,15.9,0.0,5.2,,0,8748.3,8cfe720,184
+icp_tile,synth,,,,,,3048.9,2f9cd67,20
+icp_tile,floorplan,,,,,,3342.4,2f9cd67,18
+icp_tile,place,28.7,0.0,-4.2,325,,4061.5,2f9cd67,479
+icp_tile,cts,21.6,0.0,7.2,,,4250.4,2f9cd67,65
+icp_tile,route,26.0,0.0,10.0,,0,4262.1,2f9cd67,2302
+icp_tile,final,13.6,0.0,6.7,,0,4262.1,2f9cd67,62

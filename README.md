@@ -12,6 +12,42 @@ corner, as a top level `icp_top` with four instances of the tile `icp_tile`.
 
 ## Release and status
 
+**Layout faults in releases 1.1 and 1.2.** Both tiles' GDS break
+M4.W.3 and M5.W.3 of the ASAP7 design rule manual, which sign-off did
+not report: the bank clock trunk was routed 48 nm wide, an even
+multiple of the 24 nm minimum, over its whole length (one place:
+(41.889, 2.604) um), and 110 V4 arrays onto the banks' supply bars have
+M4 pads 96 nm tall. Sign-off's DRC reads 36 windows of the tile, and the
+flow's deck measures even widths only on pieces shorter than 481 nm and
+reports no gap at a wire end on M1 to M3. No release is clean by the
+manual's rules; the releases' other sign-off results stand as recorded.
+
+**HEAD** (runs/metal_edges.rst):
+
+- The trunk keeps the default width with three times the default
+  spacing (flow/tile/route.tcl); the LEF's next width, 120 nm, did not
+  fit between the supply via pads and left the tile at -23.8 ps. The
+  tile's routing stage keeps 25 ps of setup in hand at global routing.
+- An own deck, signoff/decks/metal_edges.drc, which sign-off's drc
+  check runs on the whole GDS at both levels, measures the gaps at
+  short edges on M2 and M3 (S.2 to S.5) and the width across the track
+  of every M4 and M5 wire; `make check-metal-edges-deck` holds it to
+  planted faults.
+- The tile was built again at 2f9cd67 (route 0 violations, setup
+  +13.6 ps and hold +6.7 ps extracted). `signoff run` on it (make
+  signoff-run-icp_tile): SIGNOFF OPEN, 28 checks passed and drc open
+  on the pending row below; setup +13.6 ps at SS, hold +7.5 ps, routing
+  and LVS pass. make check-rules-icp_tile passes.
+- The own deck finds no gap at a short edge in the tile. The 110 pads
+  on the banks' supply bars remain, listed in signoff/pending: the
+  kit's fakeram_256x64 view draws its supply bars 96 nm tall, and pdngen
+  draws the via's M4 at the bar's height.
+- icp_top has not been built on this tile: its views changed, and the
+  top's flow takes about 4.5 h. No `make signoff`, `make handoff` or CI
+  run has been made at HEAD. The top's sign-off of record is release
+  1.2's, on a tile with the faults above.
+
+
 Release 1.2 is commit 8cfe720, and its layout is that commit's build
 (records, added after it, in runs/rounding_pin_limits.rst, section 13).
 Its design and flow are HEAD's: the ECO's tile balance rule now
