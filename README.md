@@ -50,7 +50,8 @@ manual's rules; the releases' other sign-off results stand as recorded.
 
 Release 1.2 is commit 8cfe720, and its layout is that commit's build
 (records, added after it, in runs/rounding_pin_limits.rst, section 13).
-Its design and flow are HEAD's: the ECO's tile balance rule now
+Its design is HEAD's, and so is its top-level flow; HEAD's tile
+routing differs (above). In release 1.2 the ECO's tile balance rule
 also retards a tile pair whose clock buffer sits at the end of the
 trunk's long wire, with no delay stage ahead of it. Without that rule,
 `make signoff` from a clean checkout of 8a3d295 had failed at the top:
@@ -104,13 +105,13 @@ and ran the ECO, eco2, the final stage and every check. `make signoff`
 from an empty build at 8cfe720 or later would take about 6 h here and
 has not been run; that is the open item of this release.
 
-HEAD's flow does not rebuild release 1.1's layout: on that build's
+HEAD's flow rebuilds neither release's tile (the trunk's rule), and
+it does not rebuild release 1.1's top either: on that build's
 route the balance rule would now also put a stage ahead of the east
 pair (30.1 ps ahead, outside its 12 +- 10 ps window). Release 1.1 stays
 signed off on its own build.
 
-HEAD adds after release 1.2 the records of its run and one flow
-change: the top's clock-tree stage runs optimize_mirroring in a session
+After release 1.2, commit 82f5a72 also adds one flow change: the top's clock-tree stage runs optimize_mirroring in a session
 of its own, since in place it mirrored 19,929 cells in one run and
 19,930 in another from the same database. Two runs of the changed stage
 gave release 1.2's cts.odb byte for byte (runs/rounding_pin_limits.rst,
@@ -131,6 +132,13 @@ variable indices on outer packed dimensions and enum constants assigned
 by a conditional, and then it crashes (`make check-xprop` lists them).
 
 Known weaknesses, which no check that the project runs judges:
+
+- The own deck measures M2 to M5 only. M1 (the kit's cells and rails)
+  and M6 and up (the top's routing and supply grid) are judged by the
+  flow's deck alone, on sign-off's windows: it reports no gap at an M1
+  wire end, and its even-width rules on M6 and M7 see only pieces
+  shorter than 641 nm. The own deck has not been run on any icp_top
+  GDS.
 
 - The clock trees' inner nets are slow at the slow corner. On release
   1.0's final database, the tile clock's trunk ran about 200 um from its
@@ -198,6 +206,7 @@ SRAM power, so they are estimates.
 | | | flat timing of both levels with their SPEF: +1.3 ps setup at SS (inside the tiles), hold +13.7 ps at SS and +4.4 ps at FF in both modes | make check-flat-timing, release run |
 | | | release 1.1 (build of e13f9a2): tile as release 1.0; top +9.0 ps setup at SS, +5.3 ps hold at FF; flat timing +1.3 ps setup at SS, hold +3.1 ps at SS and +5.3 ps at FF | top sign-off and make check-flat-timing, e13f9a2 |
 | | | release 1.2 (build of 8cfe720): tile as release 1.0; top +15.9 ps setup at SS, +2.2 ps hold at FF; flat timing +1.3 ps setup at SS, hold +8.7 ps at SS and +2.2 ps at FF | top sign-off and make check-flat-timing, 8cfe720 |
+| | | tile at 2f9cd67: +13.6 ps setup at SS, +7.5 ps hold (the top not built on it) | signoff run of icp_tile, 2f9cd67 |
 | Throughput | at most 16 cycles per correspondence with three walkers a tile (12 with four) | 11.04 (bench workload, a street scene, 2,048 x 2,048, visit limit 32); 12.61 on a sphere shell with every query at 32 visits (RTL simulation); at most 15.6 for every input (derived) | sign-off bench, release run; Function specification, section 8 |
 | Solve | at most 4,000 cycles | 3,450 cycles | sign-off bench, release run |
 | Tile size | about 25,000 cells | 23,840 cells at synthesis (3 walkers), 27,448 placed | tile sign-off, release run |
@@ -213,7 +222,8 @@ SRAM power, so they are estimates.
 | | | release 1.1 (build of e13f9a2): the tiles' registers -26.5 to -10.5 ps (SS) and +1.3 to +7.7 ps (FF) from the top's clk mean, clk_lite +3.1 ps (SS) and -13.6 ps (FF); sign-off's clock slew 44.5 ps at TT, port skew 32.1 ps | make check-clocks and top sign-off, e13f9a2 |
 | | | release 1.2 (build of 8cfe720): the tiles' registers -22.3 to -3.0 ps (SS) and +2.4 to +3.7 ps (FF) from the top's clk mean, clk_lite -1.2 ps (SS) and -17.5 ps (FF); sign-off's clock slew 44.5 ps at TT, port skew 32.6 ps | make check-clocks and top sign-off, 8cfe720 |
 | Bus latencies | broadcast 3, result 3, map write 5 | 2, 2 and 4 on every bit (RTL) | make check-bus-latency, release run |
-| DRC and LVS | clean | routing, DRC and LVS pass at both levels | tile and top sign-off, release run |
+| DRC and LVS | clean | routing, DRC and LVS pass at both levels by sign-off; but the released tiles break M4.W.3 and M5.W.3 (the 48 nm clock trunk, 110 M4 via pads 96 nm tall), outside sign-off's DRC windows and its deck's reach | tile and top sign-off, release run; runs/metal_edges.rst |
+| | | tile at 2f9cd67: routing and LVS pass; the own deck finds no gap at a short edge and the 110 via pads on the abstract banks' supply bars (open, signoff/pending); the top was not built on it | signoff run of icp_tile, 2f9cd67 |
 | Coverage | 90% of lines and branches | tile 99.2% and 97.8%; top 99.6% and 98.8% | sign-off coverage, release run |
 | Mutants | 26 of 30 and 14 of 20 | tile 29 of 30 and 19 of 20 (own bench alone 28 and 19, the release bars); top 28 of 30 and 20 of 20, also on HEAD's bench (commit 6b659d8) | sign-off mutants, release run and signoff run --only mutants at 6b659d8; runs/bench_mutants.rst |
 
@@ -221,9 +231,13 @@ SRAM power, so they are estimates.
 
 Release 1.2 is the signed-off design (see above), on the build of
 8cfe720; release 1.1 (on the build of e13f9a2) is signed off too, and
-release 1.0 (commit 3dc4e27) carries the two faults that 1.1 mends.
-Open: `make signoff` from an empty build at HEAD has not been run (about
-6 h), and `xprop` (signoff/pending). The path to release 1.0 is in the run records: the tile's
+release 1.0 (commit 3dc4e27) carries the two faults that 1.1 mends. All
+three tiles break M4.W.3 and M5.W.3 of the design rule manual, which
+sign-off did not report (see above).
+Open at HEAD: the tile's drc (110 M4 via pads on the abstract banks'
+supply bars, signoff/pending), icp_top on HEAD's tile (not built),
+`make signoff` from an empty build at HEAD (about 6 h; not run), and
+`xprop` (signoff/pending). The path to release 1.0 is in the run records: the tile's
 in runs/tile_*.rst, the top's closure on the 2.18:1 outline in
 runs/top_closure.rst, and the release run in runs/release_1.0.rst. The
 runs of releases 1.1 and 1.2, with the solver's rounding mended, the
@@ -269,6 +283,7 @@ Verilog, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts in
 | `make top-congestion-picture`, `make top-layout-picture` | the global route's congestion map and the routed top, as PNG in runs/ |
 | `make top-grt TOP_GRT_OVERFLOW_LIMIT=N`, `make top-route TOP_DRT_END_ITER=K` | a run known to be dirty: let N units of global routing overflow through, stop detailed routing after iteration K |
 | `make check-bus-latency`, `make check-scan-shift`, `make check-xprop-elaborated` | register count on the spine buses, scan shift through every chain, four-state reset simulation |
+| `make check-metal-edges-deck` | the own KLayout deck (signoff/decks/metal_edges.drc, run by sign-off's drc check on the whole GDS) on planted faults of its ten rules and on the same shapes at the rules' values |
 | `make check-flat-timing`, `make check-clocks`, `make check-slvt` | flat timing of both levels in OpenSTA (setup at SS, hold at SS and FF, both modes), clock balance and skew per group, SLVT share |
 | `python3 -m model.selfcheck` | the reference model against brute force, the kd-tree rules and the solver's integer definitions |
 | `python3 -m model.solver`, `python3 -m model.pop_bound 32 2`, `python3 -m model.wait_bound` | the solver's accuracy against a double-precision solve, and the counts behind the throughput bound |
