@@ -130,3 +130,54 @@ in signoff/pending (beside the top's flow, started at 01:06 UTC):
 Power and the slack of paths through the banks rest on the abstract SRAM
 views: estimates.
 
+6 The supply vias onto the banks (commit 6111d14)
+=================================================
+
+pdngen's V4 arrays from the M5 straps onto the banks' supply bars were
+generated with an M4 enclosure of 22 nm along the track and 36 nm across
+it (one row of three 24 nm cuts), so their M4 was the bar's 96 nm. The
+tile's finish stage now sets the enclosure across the track to 0 for any
+generated via whose bottom layer is M4 and whose M4 is not the minimum
+width: the pad is the cut's 24 nm, as in the kit's VIA45 and in
+pdngen's other V4 arrays (VIA45_1_8_58_58: 11 and 0 nm), and it still
+lies on the bar. Only VIA45_1_3_58_58 was changed. The stage stops if
+such a via has more than one row of cuts or cuts of another height.
+
+A scratch run of the changed finish stage on 2f9cd67's route.odb gave
+the same LEF abstract and netlist, and a SPEF that differs only in its
+``*DATE`` line; the own deck found no marker on its GDS. The finish,
+GDS and view stages were then run by ``make tile-handoff`` in the
+checkout's build (01:52 to 01:54 UTC; finish 73 s, setup +13.6 ps and
+hold +6.7 ps extracted, as before).
+
+``make signoff-run-icp_tile`` on that build (01:57 to 02:33 UTC):
+
+.. code-block:: text
+
+   PASS  drc          4 of 4 items passed
+         note: the deck ran on 36 of the die's 152 windows; --seed draws others
+         note: 25111 markers lie in 13 rules that stock blocks break too, and are not judged
+   PASS  routing 6 of 6, lvs 7 of 7, slack 36 of 36, electrical 13 of 13, clocks 10 of 10,
+         ir 2 of 2, power 3 of 3, record 16 of 16
+   figures: setup_slack_ns=0.013584 hold_slack_ns=0.007548 cell_area_um2=4204.3
+     wire_length_um=2.0733e+05 power_mw=61.729
+   SIGNOFF PASS icp_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``signoff run signoff/icp_tile.toml --only drc --seed 4`` on the same GDS,
+another draw of 36 windows, with the own deck: PASS, 4 of 4 items. The
+row for the 110 pads left signoff/pending with this change.
+
+7 What was not run
+==================
+
+- icp_top on this tile. The tile's LEF and its slow and fast views are
+  the same at 2f9cd67 and 6111d14, but they differ from release 1.2's,
+  so the top's flow (about 4.5 h) and its sign-off must run again; a
+  ``make top-gds`` on this build was started at 02:38 UTC and had not
+  ended when these records were written.
+- The own deck on any icp_top GDS, and therefore its run time there.
+- ``make signoff`` from an empty build, ``make handoff`` and ``make ci``
+  at HEAD. ``make check-metal-edges-deck`` passed, also with an empty
+  HOME and environment.
+- The flow's deck on the whole tile: sign-off ran it on two draws of 36
+  of the 152 windows.

@@ -182,3 +182,4 @@ icp_tile,place,28.7,0.0,-4.2,325,,4061.5,2f9cd67,479
 icp_tile,cts,21.6,0.0,7.2,,,4250.4,2f9cd67,65
 icp_tile,route,26.0,0.0,10.0,,0,4262.1,2f9cd67,2302
 icp_tile,final,13.6,0.0,6.7,,0,4262.1,2f9cd67,62
+icp_tile,final,13.6,0.0,6.7,,0,4262.1,6111d14,73

@@ -33,15 +33,18 @@ manual's rules; the releases' other sign-off results stand as recorded.
   short edges on M2 and M3 (S.2 to S.5) and the width across the track
   of every M4 and M5 wire; `make check-metal-edges-deck` holds it to
   planted faults.
+- The tile's finish stage narrows the M4 of pdngen's V4 arrays onto
+  the banks' supply bars to the 24 nm minimum across the track: pdngen
+  drew it at the bars' 96 nm (the kit's fakeram_256x64 view), which the
+  own deck found at 110 places.
 - The tile was built again at 2f9cd67 (route 0 violations, setup
-  +13.6 ps and hold +6.7 ps extracted). `signoff run` on it (make
-  signoff-run-icp_tile): SIGNOFF OPEN, 28 checks passed and drc open
-  on the pending row below; setup +13.6 ps at SS, hold +7.5 ps, routing
-  and LVS pass. make check-rules-icp_tile passes.
-- The own deck finds no gap at a short edge in the tile. The 110 pads
-  on the banks' supply bars remain, listed in signoff/pending: the
-  kit's fakeram_256x64 view draws its supply bars 96 nm tall, and pdngen
-  draws the via's M4 at the bar's height.
+  +13.6 ps and hold +6.7 ps extracted), and its finish, GDS and views
+  at 6111d14 (LEF, netlist, SPEF and the slow and fast views as at
+  2f9cd67). `make signoff-run-icp_tile` on that build: **SIGNOFF PASS,
+  29 checks**; setup +13.6 ps at SS, hold +7.5 ps; routing, LVS and drc
+  pass, the own deck with no marker. `signoff run --only drc --seed 4`
+  (another draw of 36 windows, with the own deck): PASS.
+  make check-rules-icp_tile passes.
 - icp_top has not been built on this tile: its views changed, and the
   top's flow takes about 4.5 h. No `make signoff`, `make handoff` or CI
   run has been made at HEAD. The top's sign-off of record is release
@@ -206,7 +209,7 @@ SRAM power, so they are estimates.
 | | | flat timing of both levels with their SPEF: +1.3 ps setup at SS (inside the tiles), hold +13.7 ps at SS and +4.4 ps at FF in both modes | make check-flat-timing, release run |
 | | | release 1.1 (build of e13f9a2): tile as release 1.0; top +9.0 ps setup at SS, +5.3 ps hold at FF; flat timing +1.3 ps setup at SS, hold +3.1 ps at SS and +5.3 ps at FF | top sign-off and make check-flat-timing, e13f9a2 |
 | | | release 1.2 (build of 8cfe720): tile as release 1.0; top +15.9 ps setup at SS, +2.2 ps hold at FF; flat timing +1.3 ps setup at SS, hold +8.7 ps at SS and +2.2 ps at FF | top sign-off and make check-flat-timing, 8cfe720 |
-| | | tile at 2f9cd67: +13.6 ps setup at SS, +7.5 ps hold (the top not built on it) | signoff run of icp_tile, 2f9cd67 |
+| | | tile at 6111d14: +13.6 ps setup at SS, +7.5 ps hold (the top not built on it) | signoff run of icp_tile, 6111d14 |
 | Throughput | at most 16 cycles per correspondence with three walkers a tile (12 with four) | 11.04 (bench workload, a street scene, 2,048 x 2,048, visit limit 32); 12.61 on a sphere shell with every query at 32 visits (RTL simulation); at most 15.6 for every input (derived) | sign-off bench, release run; Function specification, section 8 |
 | Solve | at most 4,000 cycles | 3,450 cycles | sign-off bench, release run |
 | Tile size | about 25,000 cells | 23,840 cells at synthesis (3 walkers), 27,448 placed | tile sign-off, release run |
@@ -223,7 +226,7 @@ SRAM power, so they are estimates.
 | | | release 1.2 (build of 8cfe720): the tiles' registers -22.3 to -3.0 ps (SS) and +2.4 to +3.7 ps (FF) from the top's clk mean, clk_lite -1.2 ps (SS) and -17.5 ps (FF); sign-off's clock slew 44.5 ps at TT, port skew 32.6 ps | make check-clocks and top sign-off, 8cfe720 |
 | Bus latencies | broadcast 3, result 3, map write 5 | 2, 2 and 4 on every bit (RTL) | make check-bus-latency, release run |
 | DRC and LVS | clean | routing, DRC and LVS pass at both levels by sign-off; but the released tiles break M4.W.3 and M5.W.3 (the 48 nm clock trunk, 110 M4 via pads 96 nm tall), outside sign-off's DRC windows and its deck's reach | tile and top sign-off, release run; runs/metal_edges.rst |
-| | | tile at 2f9cd67: routing and LVS pass; the own deck finds no gap at a short edge and the 110 via pads on the abstract banks' supply bars (open, signoff/pending); the top was not built on it | signoff run of icp_tile, 2f9cd67 |
+| | | tile at 6111d14: routing, LVS and drc pass, the own deck on the whole GDS with no marker; the top was not built on it | signoff run of icp_tile, 6111d14 (runs/metal_edges.rst) |
 | Coverage | 90% of lines and branches | tile 99.2% and 97.8%; top 99.6% and 98.8% | sign-off coverage, release run |
 | Mutants | 26 of 30 and 14 of 20 | tile 29 of 30 and 19 of 20 (own bench alone 28 and 19, the release bars); top 28 of 30 and 20 of 20, also on HEAD's bench (commit 6b659d8) | sign-off mutants, release run and signoff run --only mutants at 6b659d8; runs/bench_mutants.rst |
 
@@ -234,8 +237,8 @@ Release 1.2 is the signed-off design (see above), on the build of
 release 1.0 (commit 3dc4e27) carries the two faults that 1.1 mends. All
 three tiles break M4.W.3 and M5.W.3 of the design rule manual, which
 sign-off did not report (see above).
-Open at HEAD: the tile's drc (110 M4 via pads on the abstract banks'
-supply bars, signoff/pending), icp_top on HEAD's tile (not built),
+Open at HEAD: icp_top on HEAD's tile (not built; the tile's own
+sign-off passes),
 `make signoff` from an empty build at HEAD (about 6 h; not run), and
 `xprop` (signoff/pending). The path to release 1.0 is in the run records: the tile's
 in runs/tile_*.rst, the top's closure on the 2.18:1 outline in
