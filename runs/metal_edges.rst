@@ -171,8 +171,8 @@ row for the 110 pads left signoff/pending with this change.
 ==================
 
 - icp_top on this tile. The tile's LEF and its slow and fast views are
-  the same at 2f9cd67 and 6111d14, but they differ from release 1.2's,
-  so the top's flow (about 4.5 h) and its sign-off must run again; a
+  the same at 2f9cd67 and 6111d14, but its layout and timing differ
+  from release 1.2's (setup +13.6 against +1.3 ps), so the top's flow (about 4.5 h) and its sign-off must run again; a
   ``make top-gds`` on this build was started at 02:38 UTC and had not
   ended when these records were written.
 - The own deck on any icp_top GDS, and therefore its run time there.

@@ -150,8 +150,9 @@ Known weaknesses, which no check that the project runs judges:
   committed), and some inner clk nets read 100 to 190 ps. The clock slew
   check reads registers' clock pins only. A repeater every 70 to 100 um
   on the trunk is the fix.
-- Thin margins: the tile's setup slack is +1.3 ps at SS, and the top's
-  worst slew pin lies close to the limit.
+- Thin margins: the tile's setup slack was +1.3 ps at SS at releases
+  1.0 to 1.2 (+13.6 ps at HEAD), and the top's worst slew pin lies
+  close to the limit.
 - The ECO's detailed routing stops with DRT-1231 on pins that the ECO
   did not touch (two scan enable pins in the solver on the runs of
   fd708e9 and 3577f77; two in the result merge and then a scan input in
