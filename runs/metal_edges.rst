@@ -167,6 +167,10 @@ hold +6.7 ps extracted, as before).
 another draw of 36 windows, with the own deck: PASS, 4 of 4 items. The
 row for the 110 pads left signoff/pending with this change.
 
+The tile's picture, runs/icp_tile_final.png, is of this build (make
+tile-picture TILE_PICTURE_STAGE=final; the picture.tcl script writes no
+file that exists, so the old one was removed first).
+
 7 What was not run
 ==================
 
