@@ -11,12 +11,10 @@ read_constraints
 # Supply vias onto M4 keep M4 at the minimum width across the track.
 # pdngen draws a V4 array's M4 at the height of the shape that it lands
 # on, and the banks' supply bars in the fakeram_256x64 view are 96 nm
-# tall: its arrays from the M5 straps onto them had 96 nm M4 pads, an even
-# multiple of the 24 nm minimum, which M4.W.3 of the design rule manual
-# forbids. With no M4 enclosure across the track, the pad is the cut's
-# 24 nm, as in the kit's VIA45 and pdngen's other V4 arrays; along the
-# track the enclosure stays. The pad still lies on the bar, and only
-# makes room around it.
+# tall, an even multiple of the 24 nm minimum, which M4.W.3 of the design
+# rule manual forbids. With no M4 enclosure across the track, the pad is
+# the cut's 24 nm, as in the kit's VIA45 and pdngen's other V4 arrays;
+# along the track the enclosure stays, and the pad still lies on the bar.
 set m4_minimum [[[ord::get_db_tech] findLayer M4] getWidth]
 set narrowed {}
 foreach via [[ord::get_db_block] getVias] {

@@ -16,17 +16,15 @@ set signal_layers M2-M5
 set_routing_layers -signal $signal_layers -clock M4-M5
 
 # The bank clock trunk keeps the default width and three times the
-# default spacing. It crosses the tile from the clk pin to the four bank
-# pairs' buffers on M4. At the default rule its far end read 0.39 ns of
-# slew against 0.32 (and 0.388 ns on a later route). Its width may not
-# grow by a small step: the design rule manual forbids an M4 or M5 width
-# that is an even multiple of the minimum (M4.W.3, M5.W.3), so the double
-# width that this rule once had broke it, and the technology LEF's next
-# width, 0.120 um, does not pass between the supply via pads under the
-# 0.504 um straps, 0.27 um apart, with the 0.072 um that its spacing table
-# asks: that trunk dropped to M2 and M3 at every strap, read 5.5 kohm and
-# clocked the banks 100 ps late (setup -23.8 ps). At 0.024 um with 0.072 um
-# of spacing it keeps to M4 and read 128 ps of slew at the far buffer.
+# default spacing. It crosses the tile on M4 from the clk pin to the four
+# bank pairs' buffers; at the default rule its far end reads about 0.39 ns
+# of slew against 0.32, and with the wider spacing about 0.13 ns. Its
+# width stays the minimum: the design rule manual forbids an M4 or M5
+# width that is an even multiple of the minimum (M4.W.3, M5.W.3), and the
+# technology LEF's next width, 0.120 um, with the 0.072 um that its
+# spacing table asks, does not pass between the supply via pads under the
+# 0.504 um straps, 0.27 um apart, so the router takes such a trunk down to
+# M2 and M3 at every strap (runs/metal_edges.rst, section 3).
 set tech [ord::get_db_tech]
 set trunk_widths {}
 set trunk_spacings {}
@@ -73,9 +71,8 @@ estimate_parasitics -global_routing
 # OR4x1 on 74 um of wire read 0.368 ns of slew extracted against 0.32
 repair_design -slew_margin 20 -cap_margin 20
 # Setup keeps 25 ps for the step from the global routes' estimate to the
-# extraction after detailed routing: it cost 15.1, 13.7 and 17.6 ps on
-# three routes of this stage, and the last left the tile at -2.0 ps with
-# 15 ps kept.
+# extraction after detailed routing, which costs 12 to 18 ps on this
+# stage's routes (runs/metal_edges.rst, section 3).
 repair_timing -setup -setup_margin 25
 repair_timing -hold -hold_margin 10
 
