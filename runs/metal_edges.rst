@@ -180,8 +180,10 @@ file that exists, so the old one was removed first).
   ``make top-gds`` on this build was started at 02:38 UTC and had not
   ended when these records were written.
 - The own deck on any icp_top GDS, and therefore its run time there.
-- ``make signoff`` from an empty build, ``make handoff`` and ``make ci``
-  at HEAD. ``make check-metal-edges-deck`` passed, also with an empty
-  HOME and environment.
+- ``make signoff`` from an empty build and ``make handoff`` at HEAD.
+  ``make ci`` from a fresh clone of 1a66d27 (.ci/run, empty HOME and
+  environment, 02:40 to 03:18 UTC): 13 of 13 steps passed in 2,308 s,
+  check-metal-edges-deck among them; the top's route run in the build
+  was held stopped meanwhile.
 - The flow's deck on the whole tile: sign-off ran it on two draws of 36
   of the 152 windows.

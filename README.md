@@ -45,9 +45,17 @@ manual's rules; the releases' other sign-off results stand as recorded.
   pass, the own deck with no marker. `signoff run --only drc --seed 4`
   (another draw of 36 windows, with the own deck): PASS.
   make check-rules-icp_tile passes.
+- Commit e4e3c78, after that run, changes only comments in the tile's
+  route and finish scripts. make's content stamps take whole files, so
+  `make` at HEAD runs the tile's route and later stages again.
+  Those stages, run at e4e3c78 in a scratch folder from the same
+  cts.odb, gave route.odb, final.odb, final.def, final.v, the LEF and
+  final.gds byte for byte as signed off at 6111d14 (the SPEF but for its
+  `*DATE` line), so the sign-off above holds for HEAD's tile.
 - icp_top has not been built on this tile: its views changed, and the
-  top's flow takes about 4.5 h. No `make signoff`, `make handoff` or CI
-  run has been made at HEAD. The top's sign-off of record is release
+  top's flow takes about 4.5 h. No `make signoff` or `make handoff`
+  has run at HEAD; `make ci` from a fresh clone of 1a66d27 passed 13
+  of 13 steps (2,308 s). The top's sign-off of record is release
   1.2's, on a tile with the faults above.
 
 
