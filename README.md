@@ -12,7 +12,7 @@ corner, as a top level `icp_top` with four instances of the tile `icp_tile`.
 
 ## Release and status
 
-**Layout faults in releases 1.1 and 1.2.** Both tiles' GDS break
+**Layout faults in releases 1.0 to 1.2.** Their tiles' GDS break
 M4.W.3 and M5.W.3 of the ASAP7 design rule manual, which sign-off did
 not report: the bank clock trunk was routed 48 nm wide, an even
 multiple of the 24 nm minimum, over its whole length (one place:
