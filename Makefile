@@ -121,7 +121,7 @@ $(TILE)/route.hash: $(TILE_ROUTE_INPUTS) FORCE
 $(TILE)/route.odb: $(TILE)/route.hash
 	$(call run_stage,$(TILE)/route.log,$(TILE_ENV) $(OPENROAD) -no_init -no_splash -exit flow/tile/route.tcl)
 
-TILE_FINISH_INPUTS := $(TILE)/route.odb flow/tile/finish.tcl flow/tile/scan_check.tcl $(TILE_COMMON) $(TILE_SDC)
+TILE_FINISH_INPUTS := $(TILE)/route.odb flow/tile/finish.tcl flow/supply_vias.tcl flow/tile/scan_check.tcl $(TILE_COMMON) $(TILE_SDC)
 
 $(TILE)/finish.hash: $(TILE_FINISH_INPUTS) FORCE
 	$(call content_stamp,$(TILE_FINISH_INPUTS))

@@ -160,7 +160,7 @@ $(TOP)/eco2.odb: $(TOP)/eco2.hash
 	    { echo "failed: see $(TOP)/eco2_session_$$session.log"; exit 1; }; \
 	done; echo "failed: pins without access point after three sessions"; exit 1
 
-TOP_FINISH_INPUTS := $(TOP)/eco2.odb flow/top/finish.tcl $(TOP_COMMON) $(TOP_SDC)
+TOP_FINISH_INPUTS := $(TOP)/eco2.odb flow/top/finish.tcl flow/supply_vias.tcl $(TOP_COMMON) $(TOP_SDC)
 
 $(TOP)/finish.hash: $(TOP_FINISH_INPUTS) FORCE
 	$(call content_stamp,$(TOP_FINISH_INPUTS),$(TOP_TILE_DIGEST))

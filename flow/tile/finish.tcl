@@ -8,30 +8,10 @@ read_db $build_dir/route.odb
 set ::clock_tree_built 1
 read_constraints
 
-# Supply vias onto M4 keep M4 at the minimum width across the track.
-# pdngen draws a V4 array's M4 at the height of the shape that it lands
-# on, and the banks' supply bars in the fakeram_256x64 view are 96 nm
-# tall, an even multiple of the 24 nm minimum, which M4.W.3 of the design
-# rule manual forbids. With no M4 enclosure across the track, the pad is
-# the cut's 24 nm, as in the kit's VIA45 and pdngen's other V4 arrays;
-# along the track the enclosure stays, and the pad still lies on the bar.
-set m4_minimum [[[ord::get_db_tech] findLayer M4] getWidth]
-set narrowed {}
-foreach via [[ord::get_db_block] getVias] {
-  if {![$via hasParams]} continue
-  set params [$via getViaParams]
-  if {[[$params getBottomLayer] getName] ne "M4"} continue
-  set height [expr {[$params getNumCutRows] * [$params getYCutSize]
-    + ([$params getNumCutRows] - 1) * [$params getYCutSpacing] + 2 * [$params getYBottomEnclosure]}]
-  if {$height == $m4_minimum} continue
-  if {[$params getNumCutRows] != 1 || [$params getYCutSize] != $m4_minimum} {
-    error "finish: supply via [$via getName] has [$params getNumCutRows] rows of [$params getYCutSize] dbu cuts; its M4 can't be narrowed to the minimum width"
-  }
-  $params setYBottomEnclosure 0
-  $via setViaParams $params
-  lappend narrowed [$via getName]
-}
-puts "finish: M4 of [llength $narrowed] supply via kinds narrowed to the minimum width: $narrowed"
+# Supply vias onto M4 keep M4 at the minimum width across the track, by
+# the rule that the top's finish stage applies too
+source $flow_dir/supply_vias.tcl
+narrow_m4_supply_vias finish
 
 # Fillers carry only the rails, so they go in after routing without
 # touching signal wires. Each flavour needs its own, since a gap beside a

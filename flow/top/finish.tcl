@@ -8,6 +8,11 @@ read_db $build_dir/eco2.odb
 set ::clock_tree_built 1
 read_constraints
 
+# Supply vias onto M4 keep M4 at the minimum width across the track, by
+# the rule that the tile's finish stage applies too
+source $flow_dir/supply_vias.tcl
+narrow_m4_supply_vias finish
+
 # Fillers carry only the rails. Each flavour needs its own, since a gap
 # beside a cell takes that cell's implant.
 set filler_cells {}

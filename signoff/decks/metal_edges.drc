@@ -6,7 +6,7 @@
 # An own deck that the sign-off's drc check runs on the whole GDS (decks.own
 # in signoff/icp_tile.toml and signoff/icp_top.toml). Values are those of the
 # ASAP7 design rule manual, section 3.12 (M1 to M3, where the M1 rules hold
-# for M2 and M3) and section 3.14 (M4 and M5).
+# for M2 and M3), section 3.14 (M4 and M5) and its M6 and M7 rules.
 #
 # Short edges. The flow's deck keeps a spacing marker only if no edge of the
 # rule's other lengths touches it, and the marker between two wire ends
@@ -22,12 +22,15 @@
 # break these rules, and no routing.
 #
 # Wide wires. M4.W.3 and M5.W.3 forbid a width across the track of an even
-# multiple of 24 nm. The flow's deck finds it only on a piece shorter than
-# 481 nm along the track, so a long wire of 48 nm passes it. Here the width
-# across the track is measured on the whole wire: any 48, 96, ... 480 nm.
+# multiple of 24 nm, M6.W.3 and M7.W.3 one of an even multiple of 32 nm. The
+# flow's deck finds it only on a piece shorter than 481 nm (M4, M5) or
+# 641 nm (M6, M7) along the track, so a long wire of 48 nm on M4 or 64 nm on
+# M6 passes it. Here the width across the track is measured on the whole
+# wire: any 48, 96, ... 480 nm on M4 and M5, and any 64, 128, ... 640 nm on
+# M6 and M7, the range that the flow's deck measures.
 
 source($input, $top_cell)
-report("Spacing at short edges of M2 and M3, and wide-wire widths of M4 and M5", $report)
+report("Spacing at short edges of M2 and M3, and wide-wire widths of M4 to M7", $report)
 # Flat, so that each marker is one place in the design's coordinates: in
 # deep mode a fault inside a via cell is one marker for all its instances.
 flat
@@ -49,11 +52,12 @@ flat
     "#{name}.S.5 : Min. tip-to-tip spacing, one edge >= 24 nm and <= 36 nm, the other < 24 nm : 31nm")
 end
 
-# Width across the track: between horizontal edges on M4, vertical ones on M5
-[[40, "M4", 0], [50, "M5", 90]].each do |number, name, angle|
+# Width across the track: between horizontal edges on M4 and M6, vertical
+# ones on M5 and M7
+[[40, "M4", 0, 24], [50, "M5", 90, 24], [60, "M6", 0, 32], [70, "M7", 90, 32]].each do |number, name, angle, minimum|
   metal = input(number, 0).merged
-  across = metal.width(481.nm, projection).with_angle(angle)
-  even = (1..10).collect { |n| across.with_distance(48.nm * n, 48.nm * n + 1.dbu) }.inject(:+)
+  across = metal.width((20 * minimum + 1).nm, projection).with_angle(angle)
+  even = (1..10).collect { |n| across.with_distance((2 * minimum * n).nm, (2 * minimum * n).nm + 1.dbu) }.inject(:+)
   even.output("#{name}.W.3",
-    "#{name}.W.3 : Width across the track may not be an even multiple of 24 nm (whole wires)")
+    "#{name}.W.3 : Width across the track may not be an even multiple of #{minimum} nm (whole wires)")
 end

@@ -19,8 +19,9 @@ import xml.etree.ElementTree as ElementTree
 import klayout.db as db
 
 DECK = os.path.join(os.path.dirname(__file__), "..", "..", "signoff", "decks", "metal_edges.drc")
-RULES = [f"{metal}.S.{n}" for metal in ("M2", "M3") for n in (2, 3, 4, 5)] + ["M4.W.3", "M5.W.3"]
-LAYERS = {"M2": (20, 0), "M3": (30, 0), "M4": (40, 0), "M5": (50, 0)}
+RULES = [f"{metal}.S.{n}" for metal in ("M2", "M3") for n in (2, 3, 4, 5)] + [
+    f"{metal}.W.3" for metal in ("M4", "M5", "M6", "M7")]
+LAYERS = {"M2": (20, 0), "M3": (30, 0), "M4": (40, 0), "M5": (50, 0), "M6": (60, 0), "M7": (70, 0)}
 
 
 def cases(gap):
@@ -43,6 +44,14 @@ def cases(gap):
         # layout draws them at the kit's 120 nm
         ("M4.W.3", "M4", [(0, 10000, 3000, 10000 + (48 if gap(1) == 0 else 120))]),
         ("M5.W.3", "M5", [(10000, 0, 10000 + (96 if gap(1) == 0 else 120), 3000)]),
+        # a supply via pad onto a scan RAM's M4 bar as pdngen draws it, 504 nm
+        # along the track and 96 nm across; the clean layout draws it at the
+        # cut's 24 nm
+        ("M4.W.3", "M4", [(0, 12000, 504, 12000 + (96 if gap(1) == 0 else 24))]),
+        # long wide wires on M6 and M7: 64 and 128 nm across; the clean layout
+        # draws them at 160 nm, five times the 32 nm minimum
+        ("M6.W.3", "M6", [(0, 14000, 3000, 14000 + (64 if gap(1) == 0 else 160))]),
+        ("M7.W.3", "M7", [(14000, 0, 14000 + (128 if gap(1) == 0 else 160), 3000)]),
     ]
 
 
@@ -89,11 +98,14 @@ def main():
     failures = []
 
     found = run(build, "bad", True)
+    planted = {}
     for rule, _, _ in cases(lambda value: value):
+        planted[rule] = planted.get(rule, 0) + 1
+    for rule, count in planted.items():
         hits = [text for each, text in found if each == rule]
-        print(f"metal_edges: bad layout, {rule}: {len(hits)} marker(s)")
-        if len(hits) != 1:
-            failures.append(f"{rule} gave {len(hits)} markers on its planted fault, not 1")
+        print(f"metal_edges: bad layout, {rule}: {len(hits)} marker(s) for {count} planted fault(s)")
+        if len(hits) != count:
+            failures.append(f"{rule} gave {len(hits)} markers on its {count} planted fault(s)")
     stray = [f"{rule} {text}" for rule, text in found if rule not in RULES]
     failures += [f"unexpected marker {each}" for each in stray]
 

@@ -31,7 +31,7 @@ manual's rules; the releases' other sign-off results stand as recorded.
 - An own deck, signoff/decks/metal_edges.drc, which sign-off's drc
   check runs on the whole GDS at both levels, measures the gaps at
   short edges on M2 and M3 (S.2 to S.5) and the width across the track
-  of every M4 and M5 wire; `make check-metal-edges-deck` holds it to
+  of every M4 to M7 wire; `make check-metal-edges-deck` holds it to
   planted faults.
 - The tile's finish stage narrows the M4 of pdngen's V4 arrays onto
   the banks' supply bars to the 24 nm minimum across the track: pdngen
@@ -295,7 +295,7 @@ Verilog, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts in
 | `make top-congestion-picture`, `make top-layout-picture` | the global route's congestion map and the routed top, as PNG in runs/ |
 | `make top-grt TOP_GRT_OVERFLOW_LIMIT=N`, `make top-route TOP_DRT_END_ITER=K` | a run known to be dirty: let N units of global routing overflow through, stop detailed routing after iteration K |
 | `make check-bus-latency`, `make check-scan-shift`, `make check-xprop-elaborated` | register count on the spine buses, scan shift through every chain, four-state reset simulation |
-| `make check-metal-edges-deck` | the own KLayout deck (signoff/decks/metal_edges.drc, run by sign-off's drc check on the whole GDS) on planted faults of its ten rules and on the same shapes at the rules' values |
+| `make check-metal-edges-deck` | the own KLayout deck (signoff/decks/metal_edges.drc, run by sign-off's drc check on the whole GDS) on planted faults of its twelve rules (a scan RAM's 504 x 96 nm M4 supply via pad among them) and on the same shapes at the rules' values |
 | `make check-flat-timing`, `make check-clocks`, `make check-slvt` | flat timing of both levels in OpenSTA (setup at SS, hold at SS and FF, both modes), clock balance and skew per group, SLVT share |
 | `python3 -m model.selfcheck` | the reference model against brute force, the kd-tree rules and the solver's integer definitions |
 | `python3 -m model.solver`, `python3 -m model.pop_bound 32 2`, `python3 -m model.wait_bound` | the solver's accuracy against a double-precision solve, and the counts behind the throughput bound |
