@@ -183,3 +183,6 @@ icp_tile,cts,21.6,0.0,7.2,,,4250.4,2f9cd67,65
 icp_tile,route,26.0,0.0,10.0,,0,4262.1,2f9cd67,2302
 icp_tile,final,13.6,0.0,6.7,,0,4262.1,2f9cd67,62
 icp_tile,final,13.6,0.0,6.7,,0,4262.1,6111d14,73
+icp_tile,route,26.0,0.0,10.0,,0,4262.1,888a4dd,5172
+icp_tile,final,13.6,0.0,6.7,,0,4262.1,888a4dd,76
+icp_top,route,1.2,0.0,-9.5,,0,8715.0,888a4dd,4869

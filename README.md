@@ -22,7 +22,7 @@ flow's deck measures even widths only on pieces shorter than 481 nm and
 reports no gap at a wire end on M1 to M3. No release is clean by the
 manual's rules; the releases' other sign-off results stand as recorded.
 
-**HEAD** (runs/metal_edges.rst):
+**HEAD** (runs/metal_edges.rst, runs/top_supply_pads.rst):
 
 - The trunk keeps the default width with three times the default
   spacing (flow/tile/route.tcl); the LEF's next width, 120 nm, did not
@@ -33,10 +33,12 @@ manual's rules; the releases' other sign-off results stand as recorded.
   short edges on M2 and M3 (S.2 to S.5) and the width across the track
   of every M4 to M7 wire; `make check-metal-edges-deck` holds it to
   planted faults.
-- The tile's finish stage narrows the M4 of pdngen's V4 arrays onto
-  the banks' supply bars to the 24 nm minimum across the track: pdngen
-  drew it at the bars' 96 nm (the kit's fakeram_256x64 view), which the
-  own deck found at 110 places.
+- The finish stages of both levels narrow the M4 of pdngen's V4 arrays
+  onto macros' supply bars to the 24 nm minimum across the track, by
+  one rule in flow/supply_vias.tcl: pdngen drew it at the bars' 96 nm
+  (the kit's fakeram views), at 110 places in the tile and 5,256 on
+  the top's four scan RAMs (runs/top_supply_pads.rst). The own deck
+  also measures M6 and M7 (even multiples of 32 nm, whole wires).
 - The tile was built again at 2f9cd67 (route 0 violations, setup
   +13.6 ps and hold +6.7 ps extracted), and its finish, GDS and views
   at 6111d14 (LEF, netlist, SPEF and the slow and fast views as at
@@ -52,11 +54,23 @@ manual's rules; the releases' other sign-off results stand as recorded.
   cts.odb, gave route.odb, final.odb, final.def, final.v, the LEF and
   final.gds byte for byte as signed off at 6111d14 (the SPEF but for its
   `*DATE` line), so the sign-off above holds for HEAD's tile.
-- icp_top has not been built on this tile: its views changed, and the
-  top's flow takes about 4.5 h. No `make signoff` or `make handoff`
-  has run at HEAD; `make ci` from a fresh clone of 1a66d27 passed 13
-  of 13 steps (2,308 s). The top's sign-off of record is release
-  1.2's, on a tile with the faults above.
+- At 888a4dd the tile's route and finish ran again in the checkout's
+  build (the route because of e4e3c78's comments, the finish for the
+  shared rule) and gave final.def, final.v, the LEF, final.gds and the
+  three views byte for byte as at 6111d14.
+- icp_top on this tile is not finished. Its stages to global routing
+  were built on these views last time; its detailed route at 888a4dd
+  ended with 0 violations (4,869 s; setup +1.2 ps, hold -9.5 ps before
+  the ECO's hold repair). Its ECO, second ECO, finish (which applies the
+  shared rule), GDS and sign-off had not ended when this was written,
+  so no top GDS holds the narrowed pads yet, and the own deck has run
+  on the top's pdn stage only (runs/top_supply_pads.rst).
+- Not run at HEAD: `make signoff` from an empty build (about 6 h) and
+  `make handoff`; the kit's deck on every window of either level's GDS
+  (runs/top_supply_pads.rst, section 5). `make ci` from a fresh clone
+  of 1a66d27 passed 13 of 13 steps (2,308 s). The top's sign-off of
+  record is release 1.2's, on a tile with the faults above, and its GDS
+  holds the 5,256 pads.
 
 
 Release 1.2 is commit 8cfe720, and its layout is that commit's build
@@ -246,8 +260,10 @@ Release 1.2 is the signed-off design (see above), on the build of
 release 1.0 (commit 3dc4e27) carries the two faults that 1.1 mends. All
 three tiles break M4.W.3 and M5.W.3 of the design rule manual, which
 sign-off did not report (see above).
-Open at HEAD: icp_top on HEAD's tile (not built; the tile's own
-sign-off passes),
+All three tops hold 5,256 M4 pads 96 nm tall on the scan RAMs.
+Open at HEAD: icp_top on HEAD's tile (routed, not finished; the
+tile's own sign-off passes), the kit's deck on every window,
+`make handoff`,
 `make signoff` from an empty build at HEAD (about 6 h; not run), and
 `xprop` (signoff/pending). The path to release 1.0 is in the run records: the tile's
 in runs/tile_*.rst, the top's closure on the 2.18:1 outline in
