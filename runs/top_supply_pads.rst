@@ -88,6 +88,22 @@ and fast views unchanged, so the content stamps reuse them):
   +13.6 ps, hold +6.7 ps extracted), GDS and three views. final.def,
   final.v, the LEF, final.gds and the slow, typical and fast views are
   byte for byte those of 6111d14.
+- ``make signoff-run-icp_tile`` on that build with the deck of 888a4dd
+  (19:11 to 19:58 UTC, beside the top's ECO):
+
+  .. code-block:: text
+
+     PASS  drc          4 of 4 items passed, 2629 s
+           note: the deck ran on 36 of the die's 152 windows; --seed draws others
+           note: 25111 markers lie in 13 rules that stock blocks break too, and are not judged
+     PASS  lvs 7 of 7, routing 6 of 6, slack 36 of 36, electrical 13 of 13, gatesim 22 of 22,
+           mutants 2 of 2, record 16 of 16
+     figures: setup_slack_ns=0.013584 hold_slack_ns=0.007548 cell_area_um2=4204.3
+       wire_length_um=2.0733e+05 power_mw=61.729
+     SIGNOFF PASS icp_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+  Power and the slack of paths through the banks rest on the abstract
+  SRAM views: estimates.
 - ``make top-route``: detailed routing from grt.odb, 4,869 s, 0
   violations; setup +1.2 ps, hold -9.5 ps on the global routes'
   estimate, before the ECO's hold repair.

@@ -57,7 +57,9 @@ manual's rules; the releases' other sign-off results stand as recorded.
 - At 888a4dd the tile's route and finish ran again in the checkout's
   build (the route because of e4e3c78's comments, the finish for the
   shared rule) and gave final.def, final.v, the LEF, final.gds and the
-  three views byte for byte as at 6111d14.
+  three views byte for byte as at 6111d14. `make signoff-run-icp_tile`
+  on that build, with the M6 and M7 rules in the own deck: **SIGNOFF
+  PASS, 29 checks**, the same figures as at 6111d14.
 - icp_top on this tile is not finished. Its stages to global routing
   were built on these views last time; its detailed route at 888a4dd
   ended with 0 violations (4,869 s; setup +1.2 ps, hold -9.5 ps before
