@@ -250,8 +250,9 @@ SRAM power, so they are estimates.
 | | | release 1.1 (build of e13f9a2): the tiles' registers -26.5 to -10.5 ps (SS) and +1.3 to +7.7 ps (FF) from the top's clk mean, clk_lite +3.1 ps (SS) and -13.6 ps (FF); sign-off's clock slew 44.5 ps at TT, port skew 32.1 ps | make check-clocks and top sign-off, e13f9a2 |
 | | | release 1.2 (build of 8cfe720): the tiles' registers -22.3 to -3.0 ps (SS) and +2.4 to +3.7 ps (FF) from the top's clk mean, clk_lite -1.2 ps (SS) and -17.5 ps (FF); sign-off's clock slew 44.5 ps at TT, port skew 32.6 ps | make check-clocks and top sign-off, 8cfe720 |
 | Bus latencies | broadcast 3, result 3, map write 5 | 2, 2 and 4 on every bit (RTL) | make check-bus-latency, release run |
-| DRC and LVS | clean | routing, DRC and LVS pass at both levels by sign-off; but the released tiles break M4.W.3 and M5.W.3 (the 48 nm clock trunk, 110 M4 via pads 96 nm tall), outside sign-off's DRC windows and its deck's reach | tile and top sign-off, release run; runs/metal_edges.rst |
+| DRC and LVS | clean | routing, DRC and LVS pass at both levels by sign-off; but the released tiles break M4.W.3 and M5.W.3 (the 48 nm clock trunk, 110 M4 via pads 96 nm tall), and the released tops M4.W.3 (5,256 M4 via pads 96 nm tall on the scan RAMs), outside sign-off's DRC windows and its deck's reach | tile and top sign-off, release run; runs/metal_edges.rst |
 | | | tile at 6111d14: routing, LVS and drc pass, the own deck on the whole GDS with no marker; the top was not built on it | signoff run of icp_tile, 6111d14 (runs/metal_edges.rst) |
+| | | tile at 888a4dd (files equal to 6111d14's): SIGNOFF PASS with the own deck's M6 and M7 rules; the top on it is routed (0 violations) but not finished, so no top GDS is checked | signoff run of icp_tile and make top-route, 888a4dd (runs/top_supply_pads.rst) |
 | Coverage | 90% of lines and branches | tile 99.2% and 97.8%; top 99.6% and 98.8% | sign-off coverage, release run |
 | Mutants | 26 of 30 and 14 of 20 | tile 29 of 30 and 19 of 20 (own bench alone 28 and 19, the release bars); top 28 of 30 and 20 of 20, also on HEAD's bench (commit 6b659d8) | sign-off mutants, release run and signoff run --only mutants at 6b659d8; runs/bench_mutants.rst |
 
