@@ -115,7 +115,7 @@ run-steps:
 #   2. the top's flow to GDS, and beside it the tile's sign-off run and
 #      the checks that need only the tile or the RTL;
 #   3. the top's sign-off run, and beside it the checks on the top's
-#      final netlist and parasitics.
+#      final netlist and parasitics and the hand-off views.
 # The tile's whole run thus precedes the top's, as the top's check of
 # levels requires. Steps in a lane run in order, a failed step doesn't
 # stop the ones after it, and the last line counts the steps of all lanes.
@@ -125,7 +125,7 @@ SIGNOFF_TOP_STEPS   := $(TOP_FINAL_TARGET)
 SIGNOFF_SIDE_STEPS  := signoff-run-icp_tile check-rules-icp_tile check-bus-latency check-xprop-elaborated
 SIGNOFF_LAST_STEPS  := signoff-run-icp_top
 SIGNOFF_CHECK_STEPS := check-rules-icp_top check-scan-shift check-flat-timing check-clocks \
-                       check-slvt check-port-budgets bus-report
+                       check-slvt check-port-budgets bus-report handoff
 SIGNOFF_LANES       := tile top side last check
 SIGNOFF_LOG         := $(SIGNOFF_OUT)/steps
 

@@ -115,50 +115,25 @@ $(TOP)/route.spef: $(TOP)/route.odb flow/top/extract.tcl
 	$(call run_stage,$(TOP)/extract.log,$(TOP_ENV) $(OPENROAD) -no_init -no_splash -exit flow/top/extract.tcl)
 
 # Timing repair on the routed database, with extracted parasitics
-TOP_ECO_INPUTS := $(TOP)/route.odb $(TOP)/route.spef flow/top/eco.tcl flow/top/eco_rules.tcl flow/top/markers.tcl $(TOP_COMMON) $(TOP_SDC)
+TOP_ECO_INPUTS := $(TOP)/route.odb $(TOP)/route.spef flow/top/eco.tcl flow/top/eco_rules.tcl flow/top/markers.tcl flow/top/access_points.tcl $(TOP_COMMON) $(TOP_SDC)
 
 $(TOP)/eco.hash: $(TOP_ECO_INPUTS) FORCE
 	$(call content_stamp,$(TOP_ECO_INPUTS),$(TOP_TILE_DIGEST))
 
-# A session whose detailed routing stops on a pin without access point
-# names the pin, and the next session mirrors its cell: up to three
-# sessions, each from the routed database
+# Detailed routing runs in a session of its own, which the ECO's session
+# starts once its pin access is stored (flow/top/access_points.tcl)
 $(TOP)/eco.odb: $(TOP)/eco.hash
-	@rm -f $(TOP)/eco_no_access.txt $(TOP)/eco_session_*.log
-	@start=$$(date +%s); for session in 1 2 3; do \
-	  echo "run: eco session $$session: $(TOP_ENV) $(OPENROAD) -no_init -no_splash -exit flow/top/eco.tcl"; \
-	  if $(TOP_ENV) $(OPENROAD) -no_init -no_splash -exit flow/top/eco.tcl > $(TOP)/eco_session_$$session.log 2>&1; then \
-	    cp $(TOP)/eco_session_$$session.log $(TOP)/eco.log; \
-	    echo $$(( $$(date +%s) - start )) > $(TOP)/eco.seconds; \
-	    grep -h '^eco:' $(TOP)/eco.log; exit 0; \
-	  fi; \
-	  tail -20 $(TOP)/eco_session_$$session.log; \
-	  grep -q '^eco: pins without access point' $(TOP)/eco_session_$$session.log || \
-	    { echo "failed: see $(TOP)/eco_session_$$session.log"; exit 1; }; \
-	done; echo "failed: pins without access point after three sessions"; exit 1
+	$(call run_stage,$(TOP)/eco.log,$(TOP_ENV) $(OPENROAD) -no_init -no_splash -exit flow/top/eco.tcl)
 
 # A second round for markers that the ECO's routing left, and for slew
 # and load on the ECO's extraction
-TOP_ECO2_INPUTS := $(TOP)/eco.odb flow/top/eco2.tcl flow/top/markers.tcl flow/top/eco_rules.tcl $(TOP_COMMON) $(TOP_SDC)
+TOP_ECO2_INPUTS := $(TOP)/eco.odb flow/top/eco2.tcl flow/top/markers.tcl flow/top/eco_rules.tcl flow/top/access_points.tcl $(TOP_COMMON) $(TOP_SDC)
 
 $(TOP)/eco2.hash: $(TOP_ECO2_INPUTS) FORCE
 	$(call content_stamp,$(TOP_ECO2_INPUTS),$(TOP_TILE_DIGEST))
 
-# Up to three sessions, as for the ECO: a session that stops on a pin
-# without access point names it, and the next one mirrors its cell
 $(TOP)/eco2.odb: $(TOP)/eco2.hash
-	@rm -f $(TOP)/eco2_no_access.txt $(TOP)/eco2_session_*.log
-	@start=$$(date +%s); for session in 1 2 3; do \
-	  echo "run: eco2 session $$session: $(TOP_ENV) $(OPENROAD) -no_init -no_splash -exit flow/top/eco2.tcl"; \
-	  if $(TOP_ENV) $(OPENROAD) -no_init -no_splash -exit flow/top/eco2.tcl > $(TOP)/eco2_session_$$session.log 2>&1; then \
-	    cp $(TOP)/eco2_session_$$session.log $(TOP)/eco2.log; \
-	    echo $$(( $$(date +%s) - start )) > $(TOP)/eco2.seconds; \
-	    grep -h '^eco2:' $(TOP)/eco2.log; exit 0; \
-	  fi; \
-	  tail -20 $(TOP)/eco2_session_$$session.log; \
-	  grep -q '^eco2: pins without access point' $(TOP)/eco2_session_$$session.log || \
-	    { echo "failed: see $(TOP)/eco2_session_$$session.log"; exit 1; }; \
-	done; echo "failed: pins without access point after three sessions"; exit 1
+	$(call run_stage,$(TOP)/eco2.log,$(TOP_ENV) $(OPENROAD) -no_init -no_splash -exit flow/top/eco2.tcl)
 
 TOP_FINISH_INPUTS := $(TOP)/eco2.odb flow/top/finish.tcl flow/supply_vias.tcl $(TOP_COMMON) $(TOP_SDC)
 

@@ -13,11 +13,12 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] eco_rules.tcl]
+source [file join [file dirname [info script]] access_points.tcl]
 
 read_db $build_dir/route.odb
 file delete -force $build_dir/eco_drc.rpt
-set no_access_file $build_dir/eco_no_access.txt
 set block [ord::get_db_block]
+eco_access_snapshot
 set ::clock_tree_built 1
 read_constraints
 set_parasitic_model
@@ -177,33 +178,6 @@ if {[llength $markers] > 0 || $route_violations == 0} {
     puts "eco: [llength $markers] routing markers, [dict size $mended_nets] nets routed again, [dict size $mirrored_cells] cells mirrored"
   }
 
-  # Pins that an earlier session of this stage could not reach (DRT-1231):
-  # their cells are mirrored on their sites, as for the markers above, and
-  # all their nets routed again. A second detailed_route in the session
-  # that stopped does not start from the database as stored, so the retry
-  # is a new session.
-  if {[file exists $no_access_file]} {
-    set unreachable [split [string trim [exec cat $no_access_file]] "\n"]
-    foreach pin_name $unreachable {
-      set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
-      set inst [$block findInst $inst_name]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ {}} $inst_name]]
-      }
-      if {$inst eq "NULL" || [$inst getPlacementStatus] ne "PLACED"} {
-        error "eco: no placed cell for the unreachable pin $pin_name"
-      }
-      if {![dict exists $mirrored_cells [$inst getName]]} {
-        set box [$inst getBBox]
-        set x0 [$box xMin]
-        set y0 [$box yMin]
-        $inst setOrient [mirrored [$inst getOrient]]
-        $inst setLocation $x0 $y0
-        dict set mirrored_cells [$inst getName] 1
-      }
-    }
-    puts "eco: [llength $unreachable] pins without access point in an earlier session, [dict size $mirrored_cells] cells mirrored"
-  }
   # Structural rules (eco_rules.tcl), on the extracted parasitics: the
   # clock rules read arrival and slew before anything else changes
   set tile_stages [eco_balance_tile_pairs BUFx4_ASAP7_75t_L 12.0 10.0 2]
@@ -302,6 +276,13 @@ if {[llength $markers] > 0 || $route_violations == 0} {
   }
   puts "eco: $changed_nets nets on changed instances routed again"
 
+  # Nets on untouched cells whose pin access can change (access_points.tcl)
+  set access_nets [eco_access_nets $touched]
+  dict for {name one} $access_nets {
+    odb::dbWire_destroy [[$block findNet $name] getWire]
+    incr changed_nets
+  }
+
   # The router's stubborn-tile passes from iteration 11 on took more than
   # 33 GB on the whole top, so the ECO's routing ends after iteration 10
   global_route -end_incremental -allow_congestion
@@ -311,19 +292,10 @@ if {[llength $markers] > 0 || $route_violations == 0} {
   } route_message]
   set route_text [utl::teeStringEnd]
   if {$route_failed} {
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} "$route_text\n$route_message"]
-    if {[llength $pins] == 0} {
-      error "eco: detailed_route: $route_message"
+    foreach {line pin_name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} "$route_text\n$route_message"] {
+      puts "eco: pin without access point: $pin_name"
     }
-    set named {}
-    foreach {line pin_name} $pins {
-      dict set named $pin_name 1
-    }
-    set out [open $no_access_file a]
-    puts $out [join [dict keys $named] "\n"]
-    close $out
-    puts "eco: pins without access point: [dict size $named] (written to $no_access_file for the next session)"
-    error "eco: detailed_route stopped on a pin without access point"
+    error "eco: detailed_route: $route_message"
   }
   global_connect
   # The database is written before extraction: extract_parasitics changes

@@ -20,20 +20,21 @@
 # leaves over that is split at its far loads, and new and resized cells
 # are legalized alone and their nets routed again.
 #
-# Timing is not repaired here: the final stage extracts and reports it.
+# Hold is repaired once more, on the same extraction. The ECO repairs
+# hold on placement estimates of the nets that it changes, and those
+# nets can come out faster once routed. Setup is not repaired here.
 # With no marker and nothing to repair the database passes through
-# unchanged. A session whose detailed routing stops on a pin without
-# access point (DRT-1231) names the pins in eco2_no_access.txt, and the
-# next session mirrors their cells before it routes, as the ECO does.
+# unchanged.
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] markers.tcl]
 source [file join [file dirname [info script]] eco_rules.tcl]
+source [file join [file dirname [info script]] access_points.tcl]
 
 read_db $build_dir/eco.odb
 file delete -force $build_dir/eco2_drc.rpt
-set no_access_file $build_dir/eco2_no_access.txt
 set block [ord::get_db_block]
+eco_access_snapshot
 set ::clock_tree_built 1
 read_constraints
 set_parasitic_model
@@ -133,6 +134,17 @@ foreach pin_name [dict keys $slow_pins] {
     -load_pins $loads -location [list $cx $cy] -buffer_name $name -net_name ${name}net
 }
 
+# Hold on the extraction, with the ECO's margins
+set hold_margin 5
+set setup_margin 15
+lassign [stage_timing] setup_before tns_before hold_before
+unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+set_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
+lassign [stage_timing] setup_after tns_after hold_after
+puts [format "eco2: hold %.1f ps before repair, %.1f ps after it (setup %.1f, then %.1f ps, by estimate)" \
+  $hold_before $hold_after $setup_before $setup_after]
+
 set repaired {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -143,12 +155,6 @@ foreach inst [$block getInsts] {
 puts "eco2: $electrical_before slew and load violations on $spef, [dict size $slow_pins] pins over 304 ps after repair,\
   [dict size $repaired] cells added or resized"
 
-# Pins that an earlier session of this stage could not reach
-set unreachable {}
-if {[file exists $no_access_file]} {
-  set unreachable [split [string trim [exec cat $no_access_file]] "\n"]
-}
-
 # The cell moves by 12 sites (0.648 um): the stack's M3 pad is 0.126 um
 # wide, and a scan flop's SE pin is about 1 um long, so the pin's end
 # leaves the pad's reach.
@@ -156,7 +162,7 @@ set shift [ord::microns_to_dbu 0.648]
 set reach [ord::microns_to_dbu 0.6]
 set changed_nets 0
 set violations $eco_violations
-if {[llength $markers] > 0 || [dict size $repaired] > 0 || [llength $unreachable] > 0} {
+if {[llength $markers] > 0 || [dict size $repaired] > 0} {
   set touched {}
   set moved {}
   # every net of an added or resized cell
@@ -165,29 +171,6 @@ if {[llength $markers] > 0 || [dict size $repaired] > 0 || [llength $unreachable
       set pin_net [$iterm getNet]
       if {$pin_net ne "NULL"} { dict set touched [$pin_net getName] 1 }
     }
-  }
-  # unreachable pins: their cells mirrored on their sites, all their nets
-  foreach pin_name $unreachable {
-    set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $inst_name]]
-    }
-    if {$inst eq "NULL" || [$inst getPlacementStatus] ne "PLACED"} {
-      error "eco2: no placed cell for the unreachable pin $pin_name"
-    }
-    set box [$inst getBBox]
-    set x0 [$box xMin]
-    set y0 [$box yMin]
-    $inst setOrient [dict get {R0 MY MY R0 MX R180 R180 MX} [$inst getOrient]]
-    $inst setLocation $x0 $y0
-    foreach iterm [$inst getITerms] {
-      set pin_net [$iterm getNet]
-      if {$pin_net ne "NULL"} { dict set touched [$pin_net getName] 1 }
-    }
-  }
-  if {[llength $unreachable] > 0} {
-    puts "eco2: [llength $unreachable] pins without access point in an earlier session, their cells mirrored"
   }
   foreach marker $markers {
     lassign $marker layer x y nets
@@ -255,6 +238,13 @@ if {[llength $markers] > 0 || [dict size $repaired] > 0 || [llength $unreachable
   }
   puts "eco2: $changed_nets nets routed again"
 
+  # Nets on untouched cells whose pin access can change (access_points.tcl)
+  set access_nets [eco_access_nets $touched]
+  dict for {name one} $access_nets {
+    odb::dbWire_destroy [[$block findNet $name] getWire]
+    incr changed_nets
+  }
+
   global_route -end_incremental -allow_congestion
   utl::teeStringBegin
   set route_failed [catch {
@@ -262,19 +252,10 @@ if {[llength $markers] > 0 || [dict size $repaired] > 0 || [llength $unreachable
   } route_message]
   set route_text [utl::teeStringEnd]
   if {$route_failed} {
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} "$route_text\n$route_message"]
-    if {[llength $pins] == 0} {
-      error "eco2: detailed_route: $route_message"
+    foreach {line pin_name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} "$route_text\n$route_message"] {
+      puts "eco2: pin without access point: $pin_name"
     }
-    set named {}
-    foreach {line pin_name} $pins {
-      dict set named $pin_name 1
-    }
-    set out [open $no_access_file a]
-    puts $out [join [dict keys $named] "\n"]
-    close $out
-    puts "eco2: pins without access point: [dict size $named] (written to $no_access_file for the next session)"
-    error "eco2: detailed_route stopped on a pin without access point"
+    error "eco2: detailed_route: $route_message"
   }
   global_connect
   set violations 0
