@@ -224,3 +224,187 @@ proc eco_access_nets {skip {reach 0.25}} {
     [dict size $renewed] [dict size [dict get $after first]] $crowded $cells [dict size $nets]]
   return $nets
 }
+
+# ---------------------------------------------------------------------------
+# Kept wires that touch a pin away from its access points
+# ---------------------------------------------------------------------------
+
+# A routing window is a block of whole gcells, and the router takes a pin
+# into a window when the end of a kept wire, or a kept via, lies on the
+# pin's shapes inside it. Where such an end lies in a gcell without an
+# access point of that pin, a window can hold the end and none of the
+# pin's access points, and the router stops (DRT-1231). The route leaves
+# such ends where a wire runs onto the end of a long pin, as on the M2 bar
+# of an SDFHx1's SE pin, and the window of the route stage that made the
+# wire held both. Only the pin's stored preferred access point and the
+# vias on the pin (which the router put on access points) can be read, so
+# an end in any other gcell counts, which takes some nets that would not
+# stop the router.
+
+# Gcell line positions of one axis, from the block's grid
+proc access_gcell_lines {axis} {
+  set grid [[ord::get_db_block] getGCellGrid]
+  return [lsort -integer -unique [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}]]
+}
+
+# Indices of the gcells that the closed span low..high touches
+proc access_gcell_span {lines low high} {
+  set first [lsearch -bisect -integer -sorted $lines $low]
+  if {$first < 0} { set first 0 }
+  if {$first > 0 && [lindex $lines $first] == $low} { incr first -1 }
+  set last [lsearch -bisect -integer -sorted $lines $high]
+  if {$last < 0} { set last 0 }
+  set span {}
+  for {set i $first} {$i <= $last} {incr i} {
+    lappend span $i
+  }
+  return $span
+}
+
+# Metal shapes of a wire: {layer x0 y0 x1 y1}, and for a via's metal the
+# via's centre after them
+proc access_wire_shapes {wire} {
+  set shapes {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set cx [expr {([$shape xMin] + [$shape xMax]) / 2}]
+        set cy [expr {([$shape yMin] + [$shape yMax]) / 2}]
+        foreach box [$via getBoxes] {
+          set layer [$box getTechLayer]
+          if {[$layer getType] ne "ROUTING"} continue
+          lappend shapes [list [$layer getName] [expr {$cx + [$box xMin]}] [expr {$cy + [$box yMin]}] \
+            [expr {$cx + [$box xMax]}] [expr {$cy + [$box yMax]}] $cx $cy]
+        }
+      } else {
+        lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  return $shapes
+}
+
+# Gcells {i j} that hold an instance pin's stored preferred access point.
+# The point is stored from the placed corner; one that lies on none of the
+# pin's shapes counts as unknown and gives an empty list.
+proc access_point_gcells {iterm shapes xlines ylines} {
+  lassign [[$iterm getInst] getLocation] x0 y0
+  set cells {}
+  foreach ap [$iterm getPrefAccessPoints] {
+    lassign [$ap getPoint] dx dy
+    set x [expr {$x0 + $dx}]
+    set y [expr {$y0 + $dy}]
+    set layer [[$ap getLayer] getName]
+    set on 0
+    foreach shape $shapes {
+      lassign $shape shape_layer sx0 sy0 sx1 sy1
+      if {$shape_layer eq $layer && $x >= $sx0 && $x <= $sx1 && $y >= $sy0 && $y <= $sy1} {
+        set on 1
+        break
+      }
+    }
+    if {!$on} {
+      return {}
+    }
+    foreach i [access_gcell_span $xlines $x $x] {
+      foreach j [access_gcell_span $ylines $y $y] {
+        lappend cells "$i $j"
+      }
+    }
+  }
+  return $cells
+}
+
+# dict of net name -> 1: routed signal and clock nets, $skip aside, whose
+# wires end on a pin in a gcell without a known access point of it
+proc eco_offpoint_nets {skip} {
+  set block [ord::get_db_block]
+  set xlines [access_gcell_lines x]
+  set ylines [access_gcell_lines y]
+  set nets {}
+  set pins 0
+  set read 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [dict exists $skip [$net getName]]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    incr read
+    set pin_shapes {}
+    foreach iterm [$net getITerms] {
+      foreach geometry [$iterm getGeometries] {
+        lassign $geometry layer rect
+        if {[$layer getType] ne "ROUTING"} continue
+        lappend pin_shapes [list $iterm [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      }
+    }
+    if {[llength $pin_shapes] == 0} continue
+    # Gcells of every wire end and via on the pin, and of every via on
+    # it: the router put those vias on access points of the pin access
+    set touched {}
+    set landed {}
+    foreach shape [access_wire_shapes $wire] {
+      lassign $shape layer wx0 wy0 wx1 wy1 cx cy
+      if {$cx ne ""} {
+        set ends [list [list $cx $cy]]
+      } else {
+        set half [expr {min($wx1 - $wx0, $wy1 - $wy0) / 2}]
+        if {$wx1 - $wx0 >= $wy1 - $wy0} {
+          set ym [expr {($wy0 + $wy1) / 2}]
+          set ends [list [list [expr {$wx0 + $half}] $ym] [list [expr {$wx1 - $half}] $ym]]
+        } else {
+          set xm [expr {($wx0 + $wx1) / 2}]
+          set ends [list [list $xm [expr {$wy0 + $half}]] [list $xm [expr {$wy1 - $half}]]]
+        }
+      }
+      foreach pin_shape $pin_shapes {
+        lassign $pin_shape iterm pin_layer px0 py0 px1 py1
+        if {$pin_layer ne $layer || $wx0 > $px1 || $wx1 < $px0 || $wy0 > $py1 || $wy1 < $py0} continue
+        foreach end $ends {
+          lassign $end x y
+          if {$x < $px0 || $x > $px1 || $y < $py0 || $y > $py1} continue
+          foreach i [access_gcell_span $xlines $x $x] {
+            foreach j [access_gcell_span $ylines $y $y] {
+              dict set touched $iterm "$i $j" 1
+              if {$cx ne ""} {
+                dict lappend landed $iterm "$i $j"
+              }
+            }
+          }
+        }
+      }
+    }
+    dict for {iterm cells} $touched {
+      set shapes {}
+      foreach pin_shape $pin_shapes {
+        if {[lindex $pin_shape 0] eq $iterm} {
+          lappend shapes [lrange $pin_shape 1 end]
+        }
+      }
+      set points [access_point_gcells $iterm $shapes $xlines $ylines]
+      if {[dict exists $landed $iterm]} {
+        lappend points {*}[dict get $landed $iterm]
+      }
+      foreach cell [dict keys $cells] {
+        if {$cell ni $points} {
+          dict set nets [$net getName] 1
+          incr pins
+          break
+        }
+      }
+    }
+  }
+  if {$read == 0} {
+    error "access points: no routed net read"
+  }
+  puts "access points: $read routed nets read, [dict size $nets] with a wire that ends on a pin away from its access points ($pins pins)"
+  return $nets
+}

@@ -276,9 +276,13 @@ if {[llength $markers] > 0 || $route_violations == 0} {
   }
   puts "eco: $changed_nets nets on changed instances routed again"
 
-  # Nets on untouched cells whose pin access can change (access_points.tcl)
+  # Kept nets that could reach a pin without access point (access_points.tcl)
   set access_nets [eco_access_nets $touched]
   dict for {name one} $access_nets {
+    odb::dbWire_destroy [[$block findNet $name] getWire]
+    incr changed_nets
+  }
+  dict for {name one} [eco_offpoint_nets {}] {
     odb::dbWire_destroy [[$block findNet $name] getWire]
     incr changed_nets
   }
