@@ -10,215 +10,35 @@ corner, as a top level `icp_top` with four instances of the tile `icp_tile`.
 
 ![icp_top on the 2.18:1 outline, routed with no violation: the build of commit 8cfe720, release 1.2 (make top-layout-picture; runs/rounding_pin_limits.rst, section 13)](runs/icp_top_final.png)
 
-## Release and status
+## 1 Status
 
-**Layout faults in releases 1.0 to 1.2.** Their tiles' GDS break
-M4.W.3 and M5.W.3 of the ASAP7 design rule manual, which sign-off did
-not report: the bank clock trunk was routed 48 nm wide, an even
-multiple of the 24 nm minimum, over its whole length (one place:
-(41.889, 2.604) um), and 110 V4 arrays onto the banks' supply bars have
-M4 pads 96 nm tall. Sign-off's DRC reads 36 windows of the tile, and the
-flow's deck measures even widths only on pieces shorter than 481 nm and
-reports no gap at a wire end on M1 to M3. No release is clean by the
-manual's rules; the releases' other sign-off results stand as recorded.
+The tile of this commit is signed off: `make signoff-run-icp_tile` gives
+**SIGNOFF PASS for icp_tile, 29 checks** (setup +13.6 ps at SS, hold
++7.5 ps at FF), and check-rules-icp_tile, check-bus-latency and
+check-xprop-elaborated pass. The kit's deck on all 152 windows of its
+GDS finds no rule beyond those that stock blocks break
+(runs/kit_deck_windows.rst).
 
-**HEAD** (runs/metal_edges.rst, runs/top_supply_pads.rst):
+**Open: icp_top on this tile.** From a clean checkout, its route ends
+with 0 violations, and its ECO now routes to the end with no pin
+without access point (2 violations left, setup +7.6 ps and hold -7.8 ps
+extracted; runs/top_access_points.rst). Its second ECO, finish, GDS,
+sign-off, flat timing and hand-off had not finished when this was
+written, so no top layout of this commit is signed off yet. The last
+finished layout is release 1.2's (commit 8cfe720), and its GDS holds
+faults that sign-off did not report: the tile breaks M4.W.3 and M5.W.3
+of the design rule manual (a bank clock trunk routed 48 nm wide, and
+110 V4 arrays with M4 pads 96 nm tall), and the top holds 5,256 V4
+arrays with M4 pads 96 nm tall on the four scan RAMs. The picture and
+the targets below are that release's and earlier releases', as named.
 
-- The trunk keeps the default width with three times the default
-  spacing (flow/tile/route.tcl); the LEF's next width, 120 nm, did not
-  fit between the supply via pads and left the tile at -23.8 ps. The
-  tile's routing stage keeps 25 ps of setup in hand at global routing.
-- An own deck, signoff/decks/metal_edges.drc, which sign-off's drc
-  check runs on the whole GDS at both levels, measures the gaps at
-  short edges on M2 and M3 (S.2 to S.5) and the width across the track
-  of every M4 to M7 wire; `make check-metal-edges-deck` holds it to
-  planted faults.
-- The finish stages of both levels narrow the M4 of pdngen's V4 arrays
-  onto macros' supply bars to the 24 nm minimum across the track, by
-  one rule in flow/supply_vias.tcl: pdngen drew it at the bars' 96 nm
-  (the kit's fakeram views), at 110 places in the tile and 5,256 on
-  the top's four scan RAMs (runs/top_supply_pads.rst). The own deck
-  also measures M6 and M7 (even multiples of 32 nm, whole wires).
-- The tile was built again at 2f9cd67 (route 0 violations, setup
-  +13.6 ps and hold +6.7 ps extracted), and its finish, GDS and views
-  at 6111d14 (LEF, netlist, SPEF and the slow and fast views as at
-  2f9cd67). `make signoff-run-icp_tile` on that build: **SIGNOFF PASS,
-  29 checks**; setup +13.6 ps at SS, hold +7.5 ps; routing, LVS and drc
-  pass, the own deck with no marker. `signoff run --only drc --seed 4`
-  (another draw of 36 windows, with the own deck): PASS.
-  make check-rules-icp_tile passes.
-- Commit e4e3c78, after that run, changes only comments in the tile's
-  route and finish scripts. make's content stamps take whole files, so
-  `make` at HEAD runs the tile's route and later stages again.
-  Those stages, run at e4e3c78 in a scratch folder from the same
-  cts.odb, gave route.odb, final.odb, final.def, final.v, the LEF and
-  final.gds byte for byte as signed off at 6111d14 (the SPEF but for its
-  `*DATE` line), so the sign-off above holds for HEAD's tile.
-- At 888a4dd the tile's route and finish ran again in the checkout's
-  build (the route because of e4e3c78's comments, the finish for the
-  shared rule) and gave final.def, final.v, the LEF, final.gds and the
-  three views byte for byte as at 6111d14. `make signoff-run-icp_tile`
-  on that build, with the M6 and M7 rules in the own deck: **SIGNOFF
-  PASS, 29 checks**, the same figures as at 6111d14.
-- icp_top on this tile is not finished. Its stages to global routing
-  were built on these views last time; its detailed route at 888a4dd
-  ended with 0 violations (4,869 s; setup +1.2 ps, hold -9.5 ps before
-  the ECO's hold repair). Its ECO, second ECO, finish (which applies the
-  shared rule), GDS and sign-off had not ended when this was written,
-  so no top GDS holds the narrowed pads yet, and the own deck has run
-  on the top's pdn stage only (runs/top_supply_pads.rst).
-- Not run at HEAD: `make signoff` from an empty build (about 6 h) and
-  `make handoff`; the kit's deck on every window of either level's GDS
-  (runs/top_supply_pads.rst, section 5). `make ci` from a fresh clone
-  of 1a66d27 passed 13 of 13 steps (2,308 s). The top's sign-off of
-  record is release 1.2's, on a tile with the faults above, and its GDS
-  holds the 5,256 pads.
+Listed as a miss (signoff/pending): `xprop`. The four-state reset
+simulation runs on the RTL as elaborated by Yosys (`make
+check-xprop-elaborated`, which passes), because Icarus 13 does not
+compile the RTL's SystemVerilog (`make check-xprop` lists the
+constructs).
 
-
-Release 1.2 is commit 8cfe720, and its layout is that commit's build
-(records, added after it, in runs/rounding_pin_limits.rst, section 13).
-Its design is HEAD's, and so is its top-level flow; HEAD's tile
-routing differs (above). In release 1.2 the ECO's tile balance rule
-also retards a tile pair whose clock buffer sits at the end of the
-trunk's long wire, with no delay stage ahead of it. Without that rule,
-`make signoff` from a clean checkout of 8a3d295 had failed at the top:
-the top's clock-tree stage set two cells' orientation differently from
-the release build's, and on the layout that followed the east tile pair
-was clocked 45 ps early (hold -0.3 ps at the top, flat hold -4.3 ps,
-clock balance -45.8 ps against 33; section 12).
-
-Release 1.1 (commit e1eb233, the build of e13f9a2) mended two faults of
-release 1.0 (commit 3dc4e27, runs/release_1.0.rst), and release 1.2
-keeps both mends:
-
-- The solver rounded Horn's matrix with a fixed 2^29 instead of
-  2^(s_N - 1) (Function specification, section 7.4). A zero covariance,
-  as when every scan point pairs with one map point, gave a saturated
-  pose that is not a rotation, and small covariances turned the pose.
-- The tile's Liberty views carried no pin limits, so neither the top's
-  repair nor its electrical check judged the slew into the tile pins or
-  the load on them, and icp_top's own views had the same gap. Every view
-  now carries max_transition on its read inputs and max_capacitance on
-  its outputs (icp_top's two outputs that a tie cell holds at 0 aside).
-  The top's electrical check was seen failing on a scratch layout with
-  one slow tile input (674 ps at u_tile_se/res_credit against 320 ps),
-  and not judging that pin with the limits taken out of the tile's
-  views (runs/rounding_pin_limits.rst, section 10).
-
-Sign-off of release 1.2, from one `make signoff` at 8cfe720 (14 passed,
-0 failed, 2 h 56 min; section 13):
-
-- `icp_tile`: SIGNOFF PASS, 28 checks. The tile's layout is byte for
-  byte release 1.1's (built at fd708e9).
-- `icp_top`: SIGNOFF PASS, 30 checks: setup +15.9 ps at SS, hold +2.2 ps
-  at FF (+15.6 at SS), clock slew 44.5 ps at TT, worst slew 291 ps
-  against 320, IR drop 1.57% (estimate). Its record check passed
-  against runs/signoff.csv, which holds release 1.1's figures.
-- Own checks: all ten pass. Flat timing of both levels: setup +1.3 ps at
-  SS (inside the tiles), hold +8.7 ps at SS and +2.2 ps at FF; the
-  tiles' registers -22.3 to -3.0 ps (SS) and +2.4 to +3.7 ps (FF) from
-  the top's clk mean, bound 33 ps.
-- `make handoff` on this build: the views of both levels built, icp_top's
-  with pin limits (max_transition on 130 inputs, max_capacitance on 61
-  outputs), and read back (LEF, Liberty and timing pass).
-- `make ci` from a fresh clone of 8cfe720 with an empty HOME: 12 of 12
-  steps passed in 1,603 s.
-
-How it was built, plainly: not from an empty build. The make run started
-from the build of the clean checkout of 8a3d295 (section 12), moved to
-8cfe720. make's content stamps ran none of the stages up to the top's
-detailed routing again, since their inputs are the same at both commits,
-and ran the ECO, eco2, the final stage and every check. `make signoff`
-from an empty build at 8cfe720 or later would take about 6 h here and
-has not been run; that is the open item of this release.
-
-HEAD's flow rebuilds neither release's tile (the trunk's rule), and
-it does not rebuild release 1.1's top either: on that build's
-route the balance rule would now also put a stage ahead of the east
-pair (30.1 ps ahead, outside its 12 +- 10 ps window). Release 1.1 stays
-signed off on its own build.
-
-After release 1.2, commit 82f5a72 also adds one flow change: the top's clock-tree stage runs optimize_mirroring in a session
-of its own, since in place it mirrored 19,929 cells in one run and
-19,930 in another from the same database. Two runs of the changed stage
-gave release 1.2's cts.odb byte for byte (runs/rounding_pin_limits.rst,
-section 14); no make signoff has run with it.
-
-Commits after release 1.1 that no layout stage runs: the content stamps
-leave a SPEF's `*DATE` line out of their digest (693a65f), the view
-limits list an output driven by a tie cell as a constant without a limit
-(d3e0891), and `flow/top/slow_tile_pin.tcl`, a scratch script that
-builds a layout with one slow tile pin on purpose, runs by hand (at
-commit 5c7bb5c and later), outside `make signoff` and CI.
-
-Still listed as a miss at every release (signoff/pending): `xprop`. The
-four-state reset simulation runs on the RTL as elaborated by Yosys
-(`make check-xprop-elaborated`, which passes), because Icarus 13 does
-not compile the RTL's SystemVerilog: unpacked array parameters,
-variable indices on outer packed dimensions and enum constants assigned
-by a conditional, and then it crashes (`make check-xprop` lists them).
-
-Known weaknesses, which no check that the project runs judges:
-
-- The own deck measures M2 to M5 only. M1 (the kit's cells and rails)
-  and M6 and up (the top's routing and supply grid) are judged by the
-  flow's deck alone, on sign-off's windows: it reports no gap at an M1
-  wire end, and its even-width rules on M6 and M7 see only pieces
-  shorter than 641 nm. The own deck has not been run on any icp_top
-  GDS.
-
-- The clock trees' inner nets are slow at the slow corner. On release
-  1.0's final database, the tile clock's trunk ran about 200 um from its
-  root buffer to the repeater halfway along the spine in one segment and
-  read 282 ps of slew at the repeater's input (scratch session, not
-  committed), and some inner clk nets read 100 to 190 ps. The clock slew
-  check reads registers' clock pins only. A repeater every 70 to 100 um
-  on the trunk is the fix.
-- Thin margins: the tile's setup slack was +1.3 ps at SS at releases
-  1.0 to 1.2 (+13.6 ps at HEAD), and the top's worst slew pin lies
-  close to the limit.
-- The ECO's detailed routing stops with DRT-1231 on pins that the ECO
-  did not touch (two scan enable pins in the solver on the runs of
-  fd708e9 and 3577f77; two in the result merge and then a scan input in
-  the accumulator on the clean-checkout run of 8a3d295). The ECO and
-  eco2 retry in a new session that mirrors those cells, three sessions
-  at most. The ECO on the clean checkout's route needed all three at
-  8a3d295 and again at 8cfe720 (the same three pins), where the two
-  stopped sessions cost 42 minutes.
-- Runs do not always repeat file for file: from the same inputs and
-  thread counts, the top's placement once differed in one cell's
-  orientation, and the clock-tree stage of the clean-checkout run of
-  8a3d295 in two, which made a different layout from there on. The
-  cause found is optimize_mirroring run in the stage's own session;
-  HEAD's clock-tree stage runs it in a session of its own (two runs
-  equal), while the placement and the tile's stages still run it in
-  place.
-- The ECO's port registers are found by its own trace from the ports
-  through buffers (52 registers of clk against sign-off's 58), and its
-  limit (70 ps after their mean) was set from the one run that it was
-  read on. A register that its clock rule moves joins a branch that hold
-  repair then judges on an estimate; on the build of fd708e9 that gave
-  the top's hold and clock slew misses, and on the release build the
-  rule moved none.
-- The ECO's tile balance rule judges the slow corner only, with an aim
-  (12 ps ahead) taken from the one run of fd708e9. A pair's first stage
-  on the trunk's long wire is judged by the delay it adds after the
-  wire's end, since the timer drops the split wire's extraction; on the
-  run of 8cfe720 it judged the east pair at 23.1 ps ahead, and sign-off
-  read 22.3 and 21.3 ps at SS. Only delay can be added, so a pair that
-  routing makes late is reported, not moved.
-- eco2 reads its list of slow pins once, before it splits nets, so on
-  the release build its second split put a BUFx24 in front of one load
-  that the first split had already moved.
-- Sign-off's electrical check judged the scan-enable tree in both modes
-  (its worst pin before eco2's split was on that tree). Whether it
-  judges `scan_mode`, which reached the east tiles at about 780 ps by
-  the placement estimate before the ECO put two repeaters on it, was not
-  read.
-- The top timing of record uses the tile's Liberty model; flat timing
-  of both levels with their SPEF stands beside it.
-
-## Targets
+## 2 Targets
 
 Every figure below comes from the release run of commit 3dc4e27
 (runs/release_1.0.rst) unless its source says otherwise. Rows that name
@@ -256,64 +76,82 @@ SRAM power, so they are estimates.
 | Coverage | 90% of lines and branches | tile 99.2% and 97.8%; top 99.6% and 98.8% | sign-off coverage, release run |
 | Mutants | 26 of 30 and 14 of 20 | tile 29 of 30 and 19 of 20 (own bench alone 28 and 19, the release bars); top 28 of 30 and 20 of 20, also on HEAD's bench (commit 6b659d8) | sign-off mutants, release run and signoff run --only mutants at 6b659d8; runs/bench_mutants.rst |
 
-## Status
+## 3 Known weaknesses
 
-Release 1.2 is the signed-off design (see above), on the build of
-8cfe720; release 1.1 (on the build of e13f9a2) is signed off too, and
-release 1.0 (commit 3dc4e27) carries the two faults that 1.1 mends. All
-three tiles break M4.W.3 and M5.W.3 of the design rule manual, which
-sign-off did not report (see above).
-All three tops hold 5,256 M4 pads 96 nm tall on the scan RAMs.
-Open at HEAD: icp_top on HEAD's tile (routed, not finished; the
-tile's own sign-off passes), the kit's deck on every window,
-`make handoff`,
-`make signoff` from an empty build at HEAD (about 6 h; not run), and
-`xprop` (signoff/pending). The path to release 1.0 is in the run records: the tile's
-in runs/tile_*.rst, the top's closure on the 2.18:1 outline in
-runs/top_closure.rst, and the release run in runs/release_1.0.rst. The
-runs of releases 1.1 and 1.2, with the solver's rounding mended, the
-pin limits in the views and the balance rule mended, are in
-runs/rounding_pin_limits.rst. The table of
-runs is runs/runs.csv and the sign-off figures of record are
-runs/signoff.csv (the top's from release 1.1's run, the tile's from
-release 1.0's, whose layout it keeps).
+No check that the project runs judges these.
 
-The tile clock trunk's repeaters (commit 2233c2f, on a branch that did
-not survive) are not in HEAD; runs/top_closure.rst, section 30, holds
-their run.
+- The own deck (signoff/decks/metal_edges.drc) measures the gaps at short
+  edges on M2 and M3 and the widths on M4 to M7. M1 and M8 and up are
+  judged by the kit's deck alone, which reports no gap at an M1 wire end.
+- The clock trees' inner nets are slow at the slow corner. On release
+  1.0's final database, the tile clock's trunk read 282 ps of slew at
+  the repeater halfway along the spine, and some inner clk nets 100 to
+  190 ps; this build has not been measured. The clock slew check reads
+  registers' clock pins only.
+- The ECO's rules for pins without access point (flow/top/access_points.tcl)
+  follow the router's pin access classes and routing windows as its
+  source gives them. Only a pin's preferred access point and the vias on
+  it can be read, so they route again more nets than needed, every
+  tile and scan RAM pin net with a wire end on the pin among them. A
+  change in the router's rules would show only as a stage that stops on
+  DRT-1231.
+- Runs do not always repeat file for file: optimize_mirroring, run in the
+  stage's own session, once mirrored one cell more from the same
+  database. The top's clock-tree stage runs it in a session of its own;
+  the placement and the tile's stages still run it in place.
+- The ECO's port registers are found by its own trace from the ports
+  through buffers (52 registers of clk against sign-off's 58), and its
+  limit (70 ps after their mean) was set from the one run that it was
+  read on.
+- The ECO's tile balance rule judges the slow corner only, and only
+  delay can be added, so a tile pair that routing makes late is
+  reported, not moved.
+- eco2 reads its list of slow pins once, before it splits nets, so a
+  second split can put a buffer in front of a load that the first split
+  has already moved.
+- Whether sign-off's electrical check judges `scan_mode`, which reached
+  the east tiles at about 780 ps by the placement estimate before the
+  ECO put repeaters on it, was not read.
+- The top timing of record uses the tile's Liberty model; flat timing
+  of both levels with their SPEF stands beside it.
 
-Sign-off's mutant run at the top on HEAD's bench caught 28 of 30 mutants
-and 20 of 20 in control logic, and the tile's release run 29 of 30 and
-19 of 20, where the tile's own bench is an extra sign-off bench. Every
-survivor left is argued equivalent in runs/bench_mutants.rst (sections 4
-to 6).
-
-## Documents
+## 4 Documents
 
 The specification is in doc/: `plan.rst` (units, clocking, budgets,
 floorplan, power and scan), `interface.rst` (ports, buses and registers),
 `specification.rst` (function, fixed-point formats and the solver),
-`bus_plan.rst`, `integration.rst` and `design_review.rst`. Run records and
-the table of runs are in runs/.
+`bus_plan.rst`, `integration.rst` and `design_review.rst`. Run records,
+the table of runs (runs/runs.csv) and the sign-off figures of record
+(runs/signoff.csv) are in runs/; the run records hold the history of the
+layouts and releases.
 
-## Building and testing
+flow/top/slow_tile_pin.tcl (a layout with one slow tile input, for
+showing the electrical check judging the tile pins, from commit
+5c7bb5c) and flow/top/ir_breakdown.tcl (the top's static drop by layer
+group, from commit 5209628) run by hand, outside the build and CI. The
+ECO sessions that mirrored cells at pins without access point, which
+this flow no longer needs, are in flow/top/eco.tcl, flow/top/eco2.tcl
+and flow/top.mk at commit 70bc362.
+
+## 5 Building and testing
 
 The project needs the installed `signoff` command (the project's
 sign-off), Yosys with read_slang, OpenROAD and OpenSTA, Verilator, Icarus
-Verilog, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts in
+Verilog, Python 3, KLayout and the ASAP7 platform of OpenROAD-flow-scripts in
 `$FLOW_HOME`. `make` rebuilds every result from the committed files.
 
 | Command | What it does |
 |---|---|
 | `make ci` |the test command: lock, design, bench and coverage at both levels, mutants, the tile's flow through placement, early sign-off of both levels, the floorplan and scan rule check |
 | `make tile-place`, `make tile-handoff` | the tile through placement, or to GDS, LEF and Liberty (one corner a session) |
-| `make top-place`, `make top-cts`, `make top-grt`, `make top-route`, `make top-eco`, `make top-eco2`, `make top-gds` | the top's stages on the tile's views; `top-grt` stops with its congestion report when the router's table shows overflow; `top-eco` mends up to 200 route markers and repairs slew, hold and setup on the route's extracted parasitics, in up to three sessions when its routing stops on a pin without access point; `top-eco2` moves the cells at up to 50 markers that the ECO's route left |
-| `make signoff` | both levels rebuilt, `signoff run` on each and the project's own checks, in three phases of two lanes (the Makefile's section "Sign-off of both levels"); 4 h 44 min from a clean checkout at release 1.0 (runs/release_1.0.rst); 6 h 22 min from a clean checkout of 8a3d295, which did not pass; 2 h 56 min at 8cfe720 from that run's build, redoing the top from the ECO on (see above) |
+| `make top-place`, `make top-cts`, `make top-grt`, `make top-route`, `make top-eco`, `make top-eco2`, `make top-gds` | the top's stages on the tile's views; `top-grt` stops with its congestion report when the router's table shows overflow; `top-eco` mends up to 200 route markers and repairs slew, hold and setup on the route's extracted parasitics; `top-eco2` moves the cells at up to 50 markers that the ECO's route left and repairs slew, load and hold on the ECO's extraction. Both route again every kept net that could reach a pin without access point (flow/top/access_points.tcl) |
+| `make signoff` | both levels rebuilt, `signoff run` on each, the project's own checks and `make handoff`, in three phases of two lanes (the Makefile's section "Sign-off of both levels"); about 6 h from an empty build |
 | `make handoff` | the hand-off views of both levels in build/handoff (GDS, LEF, Liberty at SS, TT and FF with slew and load limits on every pin that the block reads or drives, tie outputs aside, Verilog, SPEF, SDC per mode and corner) and their read-back checks |
 | `make check-port-budgets`, `make bus-report`, `make check-bus-latency-final` | tile pin arrivals against the tile's port budgets on the routed top, each bus's wire by layer and any pass over a tile, the register count on the final netlists |
 | `make top-congestion-picture`, `make top-layout-picture` | the global route's congestion map and the routed top, as PNG in runs/ |
 | `make top-grt TOP_GRT_OVERFLOW_LIMIT=N`, `make top-route TOP_DRT_END_ITER=K` | a run known to be dirty: let N units of global routing overflow through, stop detailed routing after iteration K |
 | `make check-bus-latency`, `make check-scan-shift`, `make check-xprop-elaborated` | register count on the spine buses, scan shift through every chain, four-state reset simulation |
+| `make kit-deck-icp_tile`, `make kit-deck-icp_top`, `make check-kit-deck` | the kit's deck flat on every 10 um window of a level's final GDS, with its long-reach rules on the whole die, each rule classed as stock or beyond stock (runs/kit_deck_windows.rst); the same tool on planted faults and broken decks |
 | `make check-metal-edges-deck` | the own KLayout deck (signoff/decks/metal_edges.drc, run by sign-off's drc check on the whole GDS) on planted faults of its twelve rules (a scan RAM's 504 x 96 nm M4 supply via pad among them) and on the same shapes at the rules' values |
 | `make check-flat-timing`, `make check-clocks`, `make check-slvt` | flat timing of both levels in OpenSTA (setup at SS, hold at SS and FF, both modes), clock balance and skew per group, SLVT share |
 | `python3 -m model.selfcheck` | the reference model against brute force, the kd-tree rules and the solver's integer definitions |
