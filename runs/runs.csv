@@ -186,3 +186,18 @@ icp_tile,final,13.6,0.0,6.7,,0,4262.1,6111d14,73
 icp_tile,route,26.0,0.0,10.0,,0,4262.1,888a4dd,5172
 icp_tile,final,13.6,0.0,6.7,,0,4262.1,888a4dd,76
 icp_top,route,1.2,0.0,-9.5,,0,8715.0,888a4dd,4869
+icp_tile,synth,,,,,,3048.9,c0b56f3,15
+icp_tile,floorplan,,,,,,3342.4,c0b56f3,15
+icp_tile,place,28.7,0.0,-4.2,325,,4061.5,c0b56f3,376
+icp_tile,cts,21.6,0.0,7.2,,,4250.4,c0b56f3,60
+icp_tile,route,26.0,0.0,10.0,,0,4262.1,c0b56f3,1883
+icp_tile,final,13.6,0.0,6.7,,0,4262.1,c0b56f3,60
+icp_top,synth,,,,,,6813.3,c0b56f3,38
+icp_top,floorplan,,,,,,7577.7,c0b56f3,13
+icp_top,place,-16.4,-46.6,4.5,,,8199.6,c0b56f3,1459
+icp_top,cts,16.4,0.0,7.1,,,8658.4,c0b56f3,274
+icp_top,grt,1.2,0.0,-9.5,0,,8715.0,c0b56f3,292
+icp_top,route,1.2,0.0,-9.5,,0,8715.0,c0b56f3,4178
+icp_top,eco,7.6,0.0,-7.8,,2,8776.7,c0b56f3,4646
+icp_top,eco2,,,,,0,8782.6,c0b56f3,3117
+icp_top,final,7.1,0.0,5.1,,0,8782.6,c0b56f3,174

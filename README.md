@@ -8,7 +8,7 @@ rigid update is solved by Horn's quaternion method with Jacobi rotations in
 32-bit fixed point. The block is built in ASAP7 for 900 MHz at the slow
 corner, as a top level `icp_top` with four instances of the tile `icp_tile`.
 
-![icp_top on the 2.18:1 outline, routed with no violation: the build of commit 8cfe720, release 1.2 (make top-layout-picture; runs/rounding_pin_limits.rst, section 13)](runs/icp_top_final.png)
+![icp_top on the 2.18:1 outline, routed with no violation: the build of commit c0b56f3 (make top-layout-picture; runs/top_access_points.rst)](runs/icp_top_final.png)
 
 ## 1 Status
 
@@ -19,18 +19,26 @@ check-xprop-elaborated pass. The kit's deck on all 152 windows of its
 GDS finds no rule beyond those that stock blocks break
 (runs/kit_deck_windows.rst).
 
-**Open: icp_top on this tile.** From a clean checkout, its route ends
-with 0 violations, and its ECO now routes to the end with no pin
-without access point (2 violations left, setup +7.6 ps and hold -7.8 ps
-extracted; runs/top_access_points.rst). Its second ECO, finish, GDS,
-sign-off, flat timing and hand-off had not finished when this was
-written, so no top layout of this commit is signed off yet. The last
-finished layout is release 1.2's (commit 8cfe720), and its GDS holds
-faults that sign-off did not report: the tile breaks M4.W.3 and M5.W.3
-of the design rule manual (a bank clock trunk routed 48 nm wide, and
-110 V4 arrays with M4 pads 96 nm tall), and the top holds 5,256 V4
-arrays with M4 pads 96 nm tall on the four scan RAMs. The picture and
-the targets below are that release's and earlier releases', as named.
+**Open: icp_top on this tile is not signed off.** From a clean checkout
+the top's flow now finishes (`make top-gds`): route 0 violations, the
+ECO and eco2 route to the end with no pin without access point, and
+the final stage reads setup +7.1 ps and hold +5.1 ps extracted, 0
+violations (runs/top_access_points.rst). Flat timing of both levels
+passes: setup +7.1 ps at SS, hold +20.8 ps at SS and +3.2 ps at FF in
+both modes. check-rules-icp_top, check-scan-shift, check-clocks,
+check-slvt, check-port-budgets and bus-report pass. The top's sign-off
+run, still going when this was written, fails two checks so far:
+electrical (one pin, u_pose_transform/eco2_split_11_29677/A, at 0.340
+ns of slew at SS and 0.343 ns at FF against 0.32, a BUFx24 that eco2's
+split put at a net's far load) and slack (hold at FF -0.96 ps on one
+endpoint, scan_in[17] to u_pose_transform/pose[78]_reg/SI, in both
+modes). The last signed-off top is release 1.2's (commit 8cfe720), and
+its GDS holds faults that sign-off did not report: the tile breaks
+M4.W.3 and M5.W.3 of the design rule manual (a bank clock trunk routed
+48 nm wide, and 110 V4 arrays with M4 pads 96 nm tall), and the top
+holds 5,256 V4 arrays with M4 pads 96 nm tall on the four scan RAMs.
+The targets below are that release's and earlier releases', as named;
+the picture is this commit's top.
 
 Listed as a miss (signoff/pending): `xprop`. The four-state reset
 simulation runs on the RTL as elaborated by Yosys (`make
