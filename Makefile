@@ -45,7 +45,7 @@ define run_stage
 	@echo "run: $(2)"
 	@start=$$(date +%s); $(2) > $(1) 2>&1 || { tail -40 $(1); echo "failed: see $(1)"; exit 1; }; \
 	  echo $$(( $$(date +%s) - start )) > $(basename $(1)).seconds
-	@grep -h '^floorplan:\|^grt:\|^place:\|^cts:\|^route:\|^eco:\|^eco2:\|^access points:\|^finish:\|^gds:\|^pdn:\|^extract:\|^synth:\|^scan_' $(1) || true
+	@grep -h '^floorplan:\|^grt:\|^place:\|^cts:\|^route:\|^eco:\|^eco2:\|^eco3:\|^access points:\|^finish:\|^gds:\|^pdn:\|^extract:\|^synth:\|^scan_' $(1) || true
 endef
 
 # ---------------------------------------------------------------------------

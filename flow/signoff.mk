@@ -114,8 +114,9 @@ run-steps:
 #   1. the tile's flow to its views;
 #   2. the top's flow to GDS, and beside it the tile's sign-off run and
 #      the checks that need only the tile or the RTL;
-#   3. the top's sign-off run, and beside it the checks on the top's
-#      final netlist and parasitics and the hand-off views.
+#   3. the top's sign-off run and then the hand-off views, whose timing
+#      check reads that run's report, and beside them the checks on the
+#      top's final netlist and parasitics.
 # The tile's whole run thus precedes the top's, as the top's check of
 # levels requires. Steps in a lane run in order, a failed step doesn't
 # stop the ones after it, and the last line counts the steps of all lanes.
@@ -123,9 +124,9 @@ TOP_FINAL_TARGET    ?= top-gds
 SIGNOFF_TILE_STEPS  := tile-handoff
 SIGNOFF_TOP_STEPS   := $(TOP_FINAL_TARGET)
 SIGNOFF_SIDE_STEPS  := signoff-run-icp_tile check-rules-icp_tile check-bus-latency check-xprop-elaborated
-SIGNOFF_LAST_STEPS  := signoff-run-icp_top
+SIGNOFF_LAST_STEPS  := signoff-run-icp_top handoff
 SIGNOFF_CHECK_STEPS := check-rules-icp_top check-scan-shift check-flat-timing check-clocks \
-                       check-slvt check-port-budgets bus-report handoff
+                       check-slvt check-port-budgets bus-report
 SIGNOFF_LANES       := tile top side last check
 SIGNOFF_LOG         := $(SIGNOFF_OUT)/steps
 

@@ -2,7 +2,7 @@
 # top.mk : icp_top flow stages, included by the Makefile
 # ===========================================================================
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-eco top-eco2 top-finish top-gds top-picture top-layout-picture top-congestion-picture top-record top-clean
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-eco top-eco2 top-eco3 top-finish top-gds top-picture top-layout-picture top-congestion-picture top-record top-clean
 
 TOP        := build/icp_top
 TOP_COMMON := $(sort $(wildcard flow/common/*.tcl)) flow/top/settings.tcl
@@ -34,6 +34,7 @@ top-grt:       $(TOP)/grt.odb
 top-route:     $(TOP)/route.odb
 top-eco:       $(TOP)/eco.odb
 top-eco2:      $(TOP)/eco2.odb
+top-eco3:      $(TOP)/eco3.odb
 top-finish:    $(TOP)/final.odb
 top-gds:       $(TOP)/final.gds
 
@@ -135,7 +136,20 @@ $(TOP)/eco2.hash: $(TOP_ECO2_INPUTS) FORCE
 $(TOP)/eco2.odb: $(TOP)/eco2.hash
 	$(call run_stage,$(TOP)/eco2.log,$(TOP_ENV) $(OPENROAD) -no_init -no_splash -exit flow/top/eco2.tcl)
 
-TOP_FINISH_INPUTS := $(TOP)/eco2.odb flow/top/finish.tcl flow/supply_vias.tcl $(TOP_COMMON) $(TOP_SDC)
+# The second ECO's extraction, in a session of its own
+$(TOP)/eco2.spef: $(TOP)/eco2.odb flow/top/extract_eco2.tcl
+	$(call run_stage,$(TOP)/extract_eco2.log,$(TOP_ENV) $(OPENROAD) -no_init -no_splash -exit flow/top/extract_eco2.tcl)
+
+# A last round of slew, load and hold repair on that extraction
+TOP_ECO3_INPUTS := $(TOP)/eco2.odb $(TOP)/eco2.spef flow/top/eco3.tcl flow/top/access_points.tcl $(TOP_COMMON) $(TOP_SDC)
+
+$(TOP)/eco3.hash: $(TOP_ECO3_INPUTS) FORCE
+	$(call content_stamp,$(TOP_ECO3_INPUTS),$(TOP_TILE_DIGEST))
+
+$(TOP)/eco3.odb: $(TOP)/eco3.hash
+	$(call run_stage,$(TOP)/eco3.log,$(TOP_ENV) $(OPENROAD) -no_init -no_splash -exit flow/top/eco3.tcl)
+
+TOP_FINISH_INPUTS := $(TOP)/eco3.odb flow/top/finish.tcl flow/supply_vias.tcl $(TOP_COMMON) $(TOP_SDC)
 
 $(TOP)/finish.hash: $(TOP_FINISH_INPUTS) FORCE
 	$(call content_stamp,$(TOP_FINISH_INPUTS),$(TOP_TILE_DIGEST))
@@ -176,7 +190,7 @@ top-congestion-picture: $(TOP)/grt.odb
 	  $(OPENROAD) -gui -no_splash -exit flow/top/congestion_picture.tcl > $(TOP)/congestion_picture.log 2>&1
 
 # Appends the stage records of the last build to the run table
-TOP_RECORD_STAGES ?= synth floorplan pdn place cts grt route eco eco2 final
+TOP_RECORD_STAGES ?= synth floorplan pdn place cts grt route eco eco2 eco3 final
 
 top-record:
 	@commit=$$(git rev-parse --short HEAD); \

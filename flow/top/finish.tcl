@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
-read_db $build_dir/eco2.odb
+read_db $build_dir/eco3.odb
 set ::clock_tree_built 1
 read_constraints
 
@@ -46,6 +46,6 @@ report_checks -path_delay min -scenes fast -group_path_count 5 -format full_cloc
   -digits 1 > $build_dir/final_hold.rpt
 report_clock_skew -digits 1 > $build_dir/final_skew.rpt
 
-set drc [lindex [split [exec cat $build_dir/eco2.record] ,] 5]
+set drc [lindex [split [exec cat $build_dir/eco3.record] ,] 5]
 write_stage_record final [list final [format %.1f $setup_wns] [format %.1f $setup_tns] \
   [format %.1f $hold_wns] {} $drc [format %.1f $cells]]
