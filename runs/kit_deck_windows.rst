@@ -191,24 +191,20 @@ rule. The test passed in 87 s:
    kit_deck test: deck that writes a shapeless marker: exit code 2, ... unparsed marker of M2.W.1
    kit_deck test: PASS
 
-5 The top (not run yet)
-=======================
+5 The top
+=========
 
-The deck has not been run on the top. It is to be run on the top's final
-GDS with::
-
-   make kit-deck-icp_top
-
-The top's die is 442.58 x 203.04 um, which gives 945 windows (45 x 21),
-6.3 times the tile's area. From the tile's run, the windows need about
-6 h of KLayout time, or 60 to 90 min with six workers, and the whole-die
-run about an hour beside them. These figures are estimates. Its results
-are to be entered here.
+``make kit-deck-icp_top KIT_DECK_WORKERS=5`` was run on the top's final
+GDS of the build of c0b56f3 (442.58 x 203.04 um, 945 windows of 45 x
+21), beside the top's sign-off run and a repair round. All 945 windows
+ran in 65.5 min. The whole-die run of the five rules of long reach had
+not ended after two hours, when the working session had to close, so
+the run wrote no summary and the top has no result from the deck.
 
 6 What was not run
 ==================
 
-- The deck on the top, as section 5 states.
+- The deck on the top to its end, as section 5 states.
 - The deck as written, deep, to its end on either level (section 3).
 - The bank macros are empty cells in the GDS (the kit has no layout for
   fakeram_256x64), so the deck reads only the wiring over and around them.

@@ -111,8 +111,88 @@ Its detailed routing took ten iterations (36,987 violations after the
 first, 72 after the fifth, 2 after the tenth). Routing 5,897 nets again
 made the stage about 35 minutes longer than the ECOs of earlier runs.
 
-4 Not finished when this record was last written
-=================================================
+4 eco2, finish and the checks on the build of c0b56f3
+=====================================================
 
-The second ECO, finish, GDS, sign-off, flat timing and hand-off of the top.
+eco2 mended the ECO's two markers, split 13 slow nets and repaired hold
+on the ECO's extraction (-7.8 ps, then +5.1 ps by estimate); its class
+and wire-end rules took 2,389 and 2,195 more nets, and it routed 4,610
+nets in all to 0 violations (3,117 s) with no pin without access point.
+The final stage then read setup +7.1 ps and hold +5.1 ps extracted. The
+own checks of ``make signoff`` on this layout:
+
+.. code-block:: text
+
+   check                   result
+   check-rules-icp_top     PASS, 2.180:1, channel 11.664 um
+   check-scan-shift        PASS, 20 chains, 21,867 flops
+   check-flat-timing       PASS, setup +7.1 ps at SS, hold +20.8 ps at SS, +3.2 ps at FF (both modes)
+   check-clocks            PASS, tiles -10.0 to +10.3 ps (SS) and +2.9 to +29.9 ps (FF) from clk's mean, bound 33
+   check-slvt              PASS, tile 0.6%, top 4.5%
+   check-port-budgets      PASS
+   bus-report              PASS
+
+The top's sign-off run on it (``make signoff-run-icp_top``, 2,512 s with
+eight checks at a time) gave ``SIGNOFF FAIL icp_top (not signed off): 29
+passed; failed: slack, electrical``, drc (0 violations in its windows beside
+248,795 markers of the rules that stock blocks break, and the own deck
+on the whole GDS with no marker), lvs, ir (1.57%,
+estimate), power (290.1 mW, estimate), coverage and mutants among the
+checks that pass. The two failures::
+
+   FAIL  electrical   7 of 13 items passed
+         fail slew/func/FF: 1 pins over; worst u_pose_transform/eco2_split_11_29677/A 0.3434 ns (at most 0.32)
+   FAIL  slack        40 of 42 items passed
+         fail hold/func/FF: -0.000963 ns (at least 0), scan_in[17] to u_pose_transform/pose[78]_reg/SI
+
+The slow pin is the input of a BUFx24 that eco2's split put at one far
+load of a long net: eco2 takes the driver's kind for its split buffers
+and does not judge their input nets again. The hold endpoint lies on a
+scan input port path, where sign-off read hold about 6 ps worse than the
+flow's own timing. ``make handoff`` also failed in this run, because
+make signoff ran it beside the top's sign-off run, whose report its
+timing check reads; make signoff now runs it after that run. Run again after the top's
+sign-off run, on the same views, it passes: LEF, Liberty and timing for
+both levels, the top's timing equal to sign-off's in every mode and
+corner (hold at FF -0.963 ps on both sides).
+
+5 A last repair round, eco3
+===========================
+
+flow/top/eco3.tcl repairs slew and load (304 ps limit, 5% of load in
+hand) and hold (10 ps in hand) on eco2's extraction (extract_eco2.tcl,
+in a session of its own), and routes the changed nets with the same
+access point rules; the final stage reads its database.
+
+On the build of c0b56f3 it read, by estimate::
+
+   eco3: slew and load violations 1, then 9; hold 5.1 ps, then 10.0 ps; setup 7.1 ps, then 7.1 ps (by estimate)
+   eco3: 95 cells added or resized
+   access points: 8 of 481 instance classes to renew (8 with an edited cell beside the representative), 1716 untouched cells in them, 4599 nets routed again
+   access points: 49221 routed nets read, 2098 with a wire that ends on a pin away from its access points (2763 pins)
+
+The first count is against the SDC's limits and the second against the
+304 ps limit that the round sets, so whether it mends the slow pin was
+not read. Its detailed routing (about 7,000 nets) was stopped in its
+second iteration, after 18,871 violations in the first and no pin
+without access point, since it and the top's sign-off after it could not
+end within the working session. No layout has run eco3 to the end, and
+the layout of record stays the build of c0b56f3.
+
+6 What was not run or not read
+==============================
+
+- eco3 to the end, and a finish, sign-off and kit deck on its layout.
+- The kit's deck on the top of c0b56f3: all 945 windows ran, but the
+  whole-die run of the rules of long reach had not ended after two
+  hours, so no result was read.
+- One ``make signoff`` from an empty build, end to end, at one commit.
+  This build ran as one ``make signoff`` at c0b56f3 (the tile's flow,
+  the tile's sign-off and checks, the top's flow to GDS and the top's
+  checks) with the top's sign-off run and ``make handoff`` run again
+  by hand afterwards; the stages' inputs are the same at c0b56f3 and at
+  the commits that followed until eco3.
+- The class rule's reach (0.25 um from a representative's pins) rests on
+  the router's check window of five track pitches, read in its source;
+  no run showed a stop that only the class rule prevents.
 

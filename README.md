@@ -12,77 +12,81 @@ corner, as a top level `icp_top` with four instances of the tile `icp_tile`.
 
 ## 1 Status
 
-The tile of this commit is signed off: `make signoff-run-icp_tile` gives
-**SIGNOFF PASS for icp_tile, 29 checks** (setup +13.6 ps at SS, hold
-+7.5 ps at FF), and check-rules-icp_tile, check-bus-latency and
-check-xprop-elaborated pass. The kit's deck on all 152 windows of its
-GDS finds no rule beyond those that stock blocks break
-(runs/kit_deck_windows.rst).
+The layout of record is the build of commit c0b56f3, which the picture
+shows. No commit after release 1.2 is signed off at both levels.
 
-**Open: icp_top on this tile is not signed off.** From a clean checkout
-the top's flow now finishes (`make top-gds`): route 0 violations, the
-ECO and eco2 route to the end with no pin without access point, and
-the final stage reads setup +7.1 ps and hold +5.1 ps extracted, 0
-violations (runs/top_access_points.rst). Flat timing of both levels
-passes: setup +7.1 ps at SS, hold +20.8 ps at SS and +3.2 ps at FF in
-both modes. check-rules-icp_top, check-scan-shift, check-clocks,
-check-slvt, check-port-budgets and bus-report pass. The top's sign-off
-run, still going when this was written, fails two checks so far:
-electrical (one pin, u_pose_transform/eco2_split_11_29677/A, at 0.340
-ns of slew at SS and 0.343 ns at FF against 0.32, a BUFx24 that eco2's
-split put at a net's far load) and slack (hold at FF -0.96 ps on one
-endpoint, scan_in[17] to u_pose_transform/pose[78]_reg/SI, in both
-modes). The last signed-off top is release 1.2's (commit 8cfe720), and
-its GDS holds faults that sign-off did not report: the tile breaks
-M4.W.3 and M5.W.3 of the design rule manual (a bank clock trunk routed
-48 nm wide, and 110 V4 arrays with M4 pads 96 nm tall), and the top
-holds 5,256 V4 arrays with M4 pads 96 nm tall on the four scan RAMs.
-The targets below are that release's and earlier releases', as named;
-the picture is this commit's top.
-
-Listed as a miss (signoff/pending): `xprop`. The four-state reset
-simulation runs on the RTL as elaborated by Yosys (`make
-check-xprop-elaborated`, which passes), because Icarus 13 does not
-compile the RTL's SystemVerilog (`make check-xprop` lists the
-constructs).
+- **icp_tile: signed off.** `make signoff-run-icp_tile` gives SIGNOFF PASS
+  for icp_tile (29 checks): setup +13.6 ps at SS, hold +7.5 ps at FF.
+  check-rules-icp_tile, check-bus-latency and check-xprop-elaborated
+  pass, and the kit's deck on all 152 windows of its GDS finds no rule
+  beyond those that stock blocks break.
+- **icp_top: built, not signed off.** From a clean checkout the top's
+  flow finishes on this tile: route 0 violations, the ECO and eco2 route
+  to the end with no pin without access point, and the final stage
+  reads setup +7.1 ps and hold +5.1 ps extracted with 0 violations.
+  Flat timing of both levels passes (setup +7.1 ps at SS, hold +20.8 ps
+  at SS and +3.2 ps at FF in both modes), as do check-rules-icp_top,
+  check-scan-shift, check-clocks, check-slvt, check-port-budgets and
+  bus-report. The top's sign-off run fails two checks:
+  - electrical: one pin, u_pose_transform/eco2_split_11_29677/A, reads
+    0.340 ns of slew at SS and 0.343 ns at FF against 0.32 ns. It is
+    the input of a BUFx24 that eco2's split put at a long net's far
+    load.
+  - slack: hold at FF is -0.96 ps on one endpoint, scan_in[17] to
+    u_pose_transform/pose[78]_reg/SI, in both modes.
+  Every other check of the run passes (SIGNOFF FAIL for icp_top: 29
+  passed, failed slack and electrical), drc and the own deck on the
+  whole GDS among them. `make handoff` on this layout writes the views of both levels and
+  passes its read-back checks (LEF, Liberty and timing). The kit's deck ran on all 945
+  windows of the top's GDS, but its whole-die run of the five rules of
+  long reach had not ended after two hours when this was written, so the
+  top has no result from it (runs/kit_deck_windows.rst).
+- The last layout that is signed off at both levels is release 1.2's
+  (commit 8cfe720). Its GDS holds faults that sign-off did not report:
+  its tile breaks M4.W.3 and M5.W.3 of the design rule manual (a bank
+  clock trunk routed 48 nm wide, and 110 V4 arrays with M4 pads 96 nm
+  tall), and its top holds 5,256 V4 arrays with M4 pads 96 nm tall on
+  the four scan RAMs. This build's GDS holds neither.
+- HEAD adds eco3 to the top's flow, a last slew, load and hold round on
+  eco2's extraction aimed at the two failures. It has not run to the
+  end, so the layout that HEAD's `make top-gds` builds has not been checked
+  (runs/top_access_points.rst, section 5).
+- Listed as a miss (signoff/pending): `xprop`. The four-state reset
+  simulation runs on the RTL as elaborated by Yosys (`make
+  check-xprop-elaborated`, which passes), because Icarus 13 does not
+  compile the RTL's SystemVerilog (`make check-xprop` lists the
+  constructs).
 
 ## 2 Targets
 
-Every figure below comes from the release run of commit 3dc4e27
-(runs/release_1.0.rst) unless its source says otherwise. Rows that name
-release 1.1 come from the build of e13f9a2 (runs/rounding_pin_limits.rst,
-sections 8 and 9), and rows that name release 1.2 from the build of
-8cfe720 (section 13). Power, IR drop
+Every figure below comes from the build of commit c0b56f3: the tile's
+and the top's sign-off runs, the project's own checks and the kit's deck
+on it. The top's sign-off run fails two checks (above). Power, IR drop
 and the SRAM timing rest on the abstract SRAM models and the estimated
 SRAM power, so they are estimates.
 
+The targets are given in the following table.
+
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 900 MHz at SS with 5% OCV | tile +1.3 ps setup, +7.7 ps hold; top +11.4 ps setup, +4.4 ps hold (sign-off, routed, extracted, SS to FF, func and shift) | tile and top sign-off, release run |
-| | | flat timing of both levels with their SPEF: +1.3 ps setup at SS (inside the tiles), hold +13.7 ps at SS and +4.4 ps at FF in both modes | make check-flat-timing, release run |
-| | | release 1.1 (build of e13f9a2): tile as release 1.0; top +9.0 ps setup at SS, +5.3 ps hold at FF; flat timing +1.3 ps setup at SS, hold +3.1 ps at SS and +5.3 ps at FF | top sign-off and make check-flat-timing, e13f9a2 |
-| | | release 1.2 (build of 8cfe720): tile as release 1.0; top +15.9 ps setup at SS, +2.2 ps hold at FF; flat timing +1.3 ps setup at SS, hold +8.7 ps at SS and +2.2 ps at FF | top sign-off and make check-flat-timing, 8cfe720 |
-| | | tile at 6111d14: +13.6 ps setup at SS, +7.5 ps hold (the top not built on it) | signoff run of icp_tile, 6111d14 |
-| Throughput | at most 16 cycles per correspondence with three walkers a tile (12 with four) | 11.04 (bench workload, a street scene, 2,048 x 2,048, visit limit 32); 12.61 on a sphere shell with every query at 32 visits (RTL simulation); at most 15.6 for every input (derived) | sign-off bench, release run; Function specification, section 8 |
-| Solve | at most 4,000 cycles | 3,450 cycles | sign-off bench, release run |
-| Tile size | about 25,000 cells | 23,840 cells at synthesis (3 walkers), 27,448 placed | tile sign-off, release run |
-| Top size | about 50,000 cells | 49,793 cells at synthesis, 54,098 placed; 49,785 with the solver at 21,400 in the plan | top sign-off, release run; doc/plan.rst 2.1 |
-| Whole block | about 117,000 cells and 36 SRAMs as placed | 163,890 placed cells, fill and taps left out (top 54,098 and 4 x 27,448 in the tiles), 36 SRAMs (4 at the top, 8 in each tile); 134,140 logic cells at synthesis over all levels. The 117,000 rest on a top of about 17,000 cells, which the plan corrected to about 50,000 (doc/plan.rst 2.1); the rest is the trees, repair and hold buffers | sign-off placement, size and levels, release run |
-| Tile utilization | 52% at RTL freeze | 52.2% at placement | make check-rules-icp_tile, release run |
-| Outline | about 2.2:1 with the east notch | 442.6 x 203.0 um, 2.18:1; notch 0.200 x 0.199 (outline for routing) | make check-rules-icp_top, release run |
-| Channels between tiles | at most 12 um | 11.66 um | make check-rules-icp_top, release run |
-| Static IR drop | 0.5% tile, 2.0% top | tile 0.41%; top 1.57% on VDD, 1.49% on VSS at 290.3 mW (estimates, pass) | tile and top sign-off, release run |
-| Power | (reported) | tile 61.7 mW, top 290.3 mW with four tiles, on the bench workload at TT (estimates) | sign-off power, release run |
-| SLVT share | at most 25% of cells | tile 0.6%, top 4.9% of cells (final netlists) | make check-slvt, release run |
-| Clock balance | clk_lite within 30 ps of clk | clk_lite's registers 16.5 ps (SS) and 24.5 ps (FF) before clk's mean; the tiles' registers -14.8 to -3.3 ps (SS) and +8.1 to +28.4 ps (FF) from it, bound 33 ps; sign-off's clocks check passes (port skew 38.6 ps against 55.55 ps, clock slew 52.1 ps at TT against 60 ps) | make check-clocks and top sign-off, release run |
-| | | release 1.1 (build of e13f9a2): the tiles' registers -26.5 to -10.5 ps (SS) and +1.3 to +7.7 ps (FF) from the top's clk mean, clk_lite +3.1 ps (SS) and -13.6 ps (FF); sign-off's clock slew 44.5 ps at TT, port skew 32.1 ps | make check-clocks and top sign-off, e13f9a2 |
-| | | release 1.2 (build of 8cfe720): the tiles' registers -22.3 to -3.0 ps (SS) and +2.4 to +3.7 ps (FF) from the top's clk mean, clk_lite -1.2 ps (SS) and -17.5 ps (FF); sign-off's clock slew 44.5 ps at TT, port skew 32.6 ps | make check-clocks and top sign-off, 8cfe720 |
-| Bus latencies | broadcast 3, result 3, map write 5 | 2, 2 and 4 on every bit (RTL) | make check-bus-latency, release run |
-| DRC and LVS | clean | routing, DRC and LVS pass at both levels by sign-off; but the released tiles break M4.W.3 and M5.W.3 (the 48 nm clock trunk, 110 M4 via pads 96 nm tall), and the released tops M4.W.3 (5,256 M4 via pads 96 nm tall on the scan RAMs), outside sign-off's DRC windows and its deck's reach | tile and top sign-off, release run; runs/metal_edges.rst |
-| | | tile at 6111d14: routing, LVS and drc pass, the own deck on the whole GDS with no marker; the top was not built on it | signoff run of icp_tile, 6111d14 (runs/metal_edges.rst) |
-| | | tile at 888a4dd (files equal to 6111d14's): SIGNOFF PASS with the own deck's M6 and M7 rules; the top on it is routed (0 violations) but not finished, so no top GDS is checked | signoff run of icp_tile and make top-route, 888a4dd (runs/top_supply_pads.rst) |
-| Coverage | 90% of lines and branches | tile 99.2% and 97.8%; top 99.6% and 98.8% | sign-off coverage, release run |
-| Mutants | 26 of 30 and 14 of 20 | tile 29 of 30 and 19 of 20 (own bench alone 28 and 19, the release bars); top 28 of 30 and 20 of 20, also on HEAD's bench (commit 6b659d8) | sign-off mutants, release run and signoff run --only mutants at 6b659d8; runs/bench_mutants.rst |
+| Core clock | 900 MHz at SS with 5% OCV | tile +13.6 ps setup, +7.5 ps hold; top +7.1 ps setup, -0.96 ps hold at FF on one endpoint (sign-off, routed, extracted, SS to FF, func and shift) | tile and top sign-off |
+|  |  | flat timing of both levels with their SPEF: setup +7.1 ps at SS, hold +20.8 ps at SS and +3.2 ps at FF in both modes | make check-flat-timing |
+| Throughput | at most 16 cycles per correspondence with three walkers a tile (12 with four) | 11.04 (bench workload, a street scene, 2,048 x 2,048, visit limit 32); 12.61 on a sphere shell with every query at 32 visits (RTL simulation); at most 15.6 for every input (derived) | top sign-off bench; RTL simulation and Function specification, section 8 (RTL unchanged) |
+| Solve | at most 4,000 cycles | 3,450 cycles | top sign-off bench |
+| Tile size | about 25,000 cells | 23,840 cells at synthesis (3 walkers), 27,459 placed | tile sign-off |
+| Top size | about 50,000 cells | 49,716 cells at synthesis, 53,885 placed | top sign-off |
+| Whole block | about 117,000 cells and 36 SRAMs as placed | 163,721 placed cells, fill and taps left out (top 53,885 and 4 x 27,459 in the tiles), 36 SRAMs (4 at the top, 8 in each tile). The 117,000 rest on a top of about 17,000 cells, which the plan corrected to about 50,000 (doc/plan.rst 2.1) | top and tile sign-off |
+| Tile utilization | 52% at RTL freeze | 52.2% at placement | make check-rules-icp_tile |
+| Outline | about 2.2:1 with the east notch | 442.6 x 203.0 um, 2.18:1; notch 0.200 x 0.199 | make check-rules-icp_top |
+| Channels between tiles | at most 12 um | 11.66 um | make check-rules-icp_top |
+| Static IR drop | 0.5% tile, 2.0% top | tile 0.41%; top 1.57% (estimates) | tile and top sign-off |
+| Power | (reported) | tile 61.7 mW, top 290.1 mW with four tiles, on the bench workload at TT (estimates) | tile and top sign-off |
+| SLVT share | at most 25% of cells | tile 0.6%, top 4.5% of cells (final netlists) | make check-slvt |
+| Clock balance | clk_lite within 30 ps of clk | clk_lite's registers +1.4 ps (SS) and -14.8 ps (FF) from clk's mean; the tiles' registers -10.0 to +10.3 ps (SS) and +2.9 to +29.9 ps (FF) from it, bound 33 ps; sign-off's clock slew 45.2 ps at TT, port skew 43.1 ps | make check-clocks and top sign-off |
+| Bus latencies | broadcast 3, result 3, map write 5 | 2, 2 and 4 on every bit (RTL) | make check-bus-latency |
+| DRC and LVS | clean | routing, DRC and LVS pass at both levels by sign-off, the own deck on each whole GDS with no marker; the kit's deck on every window: no rule beyond those that stock blocks break on the tile (152 windows); the top's run not ended (section 1) | tile and top sign-off; make kit-deck-icp_tile, make kit-deck-icp_top (runs/kit_deck_windows.rst) |
+| Coverage | 90% of lines and branches | tile 99.2% and 97.8%; top 99.6% and 98.7% | tile and top sign-off |
+| Mutants | 26 of 30 and 14 of 20 | tile 29 of 30 and 19 of 20 in control logic; top 28 of 30 and 20 of 20 | tile and top sign-off; runs/bench_mutants.rst |
 
 ## 3 Known weaknesses
 
@@ -121,7 +125,9 @@ No check that the project runs judges these.
   the east tiles at about 780 ps by the placement estimate before the
   ECO put repeaters on it, was not read.
 - The top timing of record uses the tile's Liberty model; flat timing
-  of both levels with their SPEF stands beside it.
+  of both levels with their SPEF stands beside it. On this build they
+  differ on one port path: the top's sign-off reads hold at FF -0.96 ps
+  where the flow's own timing reads no endpoint under +5.1 ps.
 
 ## 4 Documents
 
