@@ -36,11 +36,12 @@ shows. No commit after release 1.2 is signed off at both levels.
     u_pose_transform/pose[78]_reg/SI, in both modes.
   Every other check of the run passes (SIGNOFF FAIL for icp_top: 29
   passed, failed slack and electrical), drc and the own deck on the
-  whole GDS among them. `make handoff` on this layout writes the views of both levels and
-  passes its read-back checks (LEF, Liberty and timing). The kit's deck ran on all 945
-  windows of the top's GDS, but its whole-die run of the five rules of
-  long reach had not ended after two hours when this was written, so the
-  top has no result from it (runs/kit_deck_windows.rst).
+  whole GDS among them. `make handoff` on this layout writes the views
+  of both levels and passes its read-back checks (LEF, Liberty and
+  timing). The kit's deck ran on all 945 windows of the top's GDS, but
+  its whole-die run of the five rules of long reach had not ended after
+  two hours when this was written, so the top has no result from it
+  (runs/kit_deck_windows.rst).
 - The last layout that is signed off at both levels is release 1.2's
   (commit 8cfe720). Its GDS holds faults that sign-off did not report:
   its tile breaks M4.W.3 and M5.W.3 of the design rule manual (a bank
@@ -49,8 +50,8 @@ shows. No commit after release 1.2 is signed off at both levels.
   the four scan RAMs. This build's GDS holds neither.
 - HEAD adds eco3 to the top's flow, a last slew, load and hold round on
   eco2's extraction aimed at the two failures. It has not run to the
-  end, so the layout that HEAD's `make top-gds` builds has not been checked
-  (runs/top_access_points.rst, section 5).
+  end, so the layout that HEAD's `make top-gds` builds has not been
+  checked (runs/top_access_points.rst, section 5).
 - Listed as a miss (signoff/pending): `xprop`. The four-state reset
   simulation runs on the RTL as elaborated by Yosys (`make
   check-xprop-elaborated`, which passes), because Icarus 13 does not
@@ -136,8 +137,9 @@ floorplan, power and scan), `interface.rst` (ports, buses and registers),
 `specification.rst` (function, fixed-point formats and the solver),
 `bus_plan.rst`, `integration.rst` and `design_review.rst`. Run records,
 the table of runs (runs/runs.csv) and the sign-off figures of record
-(runs/signoff.csv) are in runs/; the run records hold the history of the
-layouts and releases.
+(runs/signoff.csv, from the last releases signed off, which sign-off's
+record check compares each run with) are in runs/; the run records hold
+the history of the layouts and releases.
 
 flow/top/slow_tile_pin.tcl (a layout with one slow tile input, for
 showing the electrical check judging the tile pins, from commit
